@@ -103,6 +103,8 @@ module tqm_north_band
   logic [NUM_SLICES-1:0]                credit_available_next;
   logic [SLICE_W-1:0]                   head_slice_next;
   logic                                 read_valid_next;
+  logic [1:0][AXI_ADDR_W-7:0]           ring_base_copy;
+  logic [1:0][3:0]                      ring_log_copy;
 
   // The AXI valids and readies fall with rst_n itself, because the interconnect
   // shares rst_n and the synchronised reset reaches these flops cycles later.
@@ -112,9 +114,20 @@ module tqm_north_band
   assign axi_rready  = rready & rst_n;
   assign axi_bready  = bready & rst_n;
 
+  // ring geometry copy
+  // The registers sit in the south band, a full spine height away. The
+  // geometry changes only while the block is disabled and idle, so the address
+  // logic can use a copy that is two cycles late.
+  always_ff @(posedge clk) begin
+    ring_base_copy[0] <= ring_base;
+    ring_base_copy[1] <= ring_base_copy[0];
+    ring_log_copy[0]  <= ring_log;
+    ring_log_copy[1]  <= ring_log_copy[0];
+  end
+
   // read address
   assign ar_chain_taken = ar_chain_valid & !ar_pending;
-  assign read_burst     = (BURST_W'(ar_chain_qid) << ring_log) + BURST_W'(ar_chain_index);
+  assign read_burst     = (BURST_W'(ar_chain_qid) << ring_log_copy[1]) + BURST_W'(ar_chain_index);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -129,13 +142,13 @@ module tqm_north_band
   always_ff @(posedge clk) begin
     if (ar_chain_taken) begin
       axi_arid   <= {ar_chain_qid[QID_W-1:LQID_W], ar_chain_tag};
-      axi_araddr <= {ring_base + (AXI_ADDR_W-6)'(read_burst), 6'd0};
+      axi_araddr <= {ring_base_copy[1] + (AXI_ADDR_W-6)'(read_burst), 6'd0};
     end
   end
 
   // write address and data; the burst retires when both are taken
   assign wr_chain_taken = wr_chain_valid & !aw_pending & !w_pending;
-  assign write_burst    = (BURST_W'(wr_chain_qid) << ring_log) + BURST_W'(wr_chain_index);
+  assign write_burst    = (BURST_W'(wr_chain_qid) << ring_log_copy[1]) + BURST_W'(wr_chain_index);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -157,7 +170,7 @@ module tqm_north_band
   always_ff @(posedge clk) begin
     if (wr_chain_taken) begin
       axi_awid   <= wr_chain_qid[QID_W-1:LQID_W];
-      axi_awaddr <= {ring_base + (AXI_ADDR_W-6)'(write_burst), 6'd0};
+      axi_awaddr <= {ring_base_copy[1] + (AXI_ADDR_W-6)'(write_burst), 6'd0};
     end
   end
 
