@@ -281,10 +281,11 @@ Slice
 ~~~~~
 
 A slice is drawn as the west copy (R0), so its spine-facing edge is east. The
-four ``fakeram_256x128`` macros (16.72 x 84 um) stand in a row along the west
-edge, tail window outermost, each with its pins toward the spine and a channel
-on its pin side for its interface registers. The four register files
-(8.36 x 28 um) sit between the head window and the dequeue logic, which lies
+four ``fakeram_256x128`` macros (16.72 x 84 um) stand in two columns along the
+west edge, tail window outermost, each column flush with the core's south and
+north edges. Every macro has its pins toward the spine and a channel on its pin
+side for its interface registers. The four register files (8.36 x 28 um) sit
+in a third column between the head window and the dequeue logic, which lies
 along the east edge.
 
 =========================== =============================================
@@ -294,9 +295,17 @@ macro area                  4 x 1,404.5 + 4 x 234.1 = 6,554 um2
 cell area (estimate)        5,000 scan flip-flops x 0.36 + 19,000 x 0.09 = 3,550 um2
 area at 53%                 (6,554 + 3,550) / 0.53 = 19,060 um2
 outline (estimate)          126 x 151.2 um
+height                      193.05 um (715 rows), set by the top's 1:2 outline
+outline at the first count  149.5 x 193.05 um
 =========================== =============================================
 
-The outline is replaced by the first synthesis count (see Sizing).
+The height follows from the top. Four pair rows and three channels, with the
+bands, must come to about twice the top's width, and a pair row and its
+channel must be a whole number of the 5.2 um supply strap periods (see
+Power). With the slice area of the first count (about 28,900 um2 at 53%),
+193.05 um rows and 9.75 um channels (39 periods) give a top of 1:2.1. The
+width then comes from the synthesised cell area at 53% utilization, so it
+follows the netlist.
 
 Slice pins
 ~~~~~~~~~~
@@ -319,8 +328,8 @@ registers and events             40
 total                            1,417
 ================================ ======
 
-Pins use alternate M4 and M6 tracks: 3,150 M4 and 2,362 M6 tracks on 151.2 um
-give about 2,750 places, so the edge is half full.
+Pins use alternate M4 and M6 tracks: 4,021 M4 and 3,016 M6 tracks on 193.05 um
+give about 3,500 places, so the edge is 40% full.
 
 Top
 ~~~
@@ -330,10 +339,10 @@ item                            value
 =============================== ===================================================
 north band                      20 um
 south band                      15 um
-pair rows                       4 x 151.2 um with 10 um channels
-slice columns                   2 x 126 um, west R0, east MY
-spine                           64 um with 10 um channels each side
-outline                         346 x 672 um (1:1.9)
+pair rows                       4 x 193.05 um with 9.75 um channels
+slice columns                   2 x 149.5 um, west R0, east MY
+spine                           64 um with 9.75 um channels each side
+outline                         392.9 x 836.5 um (1:2.1)
 =============================== ===================================================
 
 Slice *k* sits in pair row *k* / 2 (row 0 at the south), in the west column
@@ -451,9 +460,11 @@ entries a cycle, the lowest figure the requirements accept, and the bench's
 goal becomes 40 x 16 = 640 entries per 1,000 cycles. Neither function was
 added nor removed to move the count.
 
-With the first count the slice's outline at 53% is about 217 x 151.2 um, and
-the top grows to about 528 x 670 um, which is no longer the 1:2 rectangle of
-the floorplan. See the README for the outlines of the latest run.
+With the first count and 151.2 um rows, the slice's outline at 53% came to
+about 217 x 151.2 um and the top to about 528 x 670 um (1:1.27), which is not
+the 1:2 rectangle of the floorplan. The slice was therefore made taller, with
+its SRAMs stacked two high (see Floorplan), and the top is now about
+393 x 837 um. See the README for the outlines of the latest run.
 
 Verification
 ------------

@@ -9,21 +9,32 @@ if {[info exists ::env(EXTRA_LEFS)]} {
 source $platform/liberty_suppressions.tcl
 
 # cell views at one corner, the slow one unless a stage names another
+# Stages that repair hold set corners to {SS FF} and get both, with SS as
+# the first, so that setup is judged there.
 if {![info exists corner]} {
   set corner SS
 }
-foreach vt {L R SL} {
-  foreach group {AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                 OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                 SEQ_${vt}VT_${corner}_nldm_220123.lib} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
-  }
+if {![info exists corners]} {
+  set corners [list $corner]
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-if {[info exists ::env(EXTRA_LIBS)]} {
-  foreach lib $::env(EXTRA_LIBS) {
-    read_liberty [string map [list CORNER $corner] $lib]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach view_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach vt {L R SL} {
+    foreach group {AO_${vt}VT_${view_corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${view_corner}_nldm_220122.lib.gz \
+                   OA_${vt}VT_${view_corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${view_corner}_nldm_211120.lib.gz \
+                   SEQ_${vt}VT_${view_corner}_nldm_220123.lib} {
+      read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_[subst $group]
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_64x64.lib
+  if {[info exists ::env(EXTRA_LIBS)]} {
+    foreach lib $::env(EXTRA_LIBS) {
+      read_liberty {*}$corner_option [string map [list CORNER $view_corner] $lib]
+    }
   }
 }
 

@@ -10,8 +10,9 @@ if {[regexp {WARNING|\[ERROR} $sdc_report]} {
 }
 
 # outline
-# The height is fixed by the pair-row pitch of the top (151.2 um rows plus a
-# 10 um channel is 31 M6 strap periods of 5.2 um), so the cell area sets the width.
+# The height gives the top its 1:2 outline (see the plan, Floorplan): 715
+# rows, so that a pair row and its 9.75 um channel are 39 periods of the 5.2 um
+# M6 supply straps. The cell area sets the width.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set utilization 0.53
 set margin 1.08
-set die_height 151.2
+set die_height [expr {715 * 0.27}]
 set core_height [expr {$die_height - 2 * $margin}]
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set die_width [expr {ceil(($core_width + 2 * $margin) / 0.432) * 0.432}]
@@ -39,9 +40,10 @@ source $platform/openRoad/make_tracks.tcl
 
 # macros
 # Every macro faces its pins east toward the spine (MY). From the west edge:
-# the tail window, the head window, then the register files, each followed by
-# a channel for its interface registers.
-set rams {}
+# a column with the two tail windows, a column with the two head windows, then
+# the register files, each column followed by a channel for its interface
+# registers. The SRAMs are flush with the core's south and north edges, so
+# that no short rows without taps are left beside them.
 set tail {}
 set head {}
 set regfiles {}
@@ -61,17 +63,22 @@ if {[llength $tail] != 2 || [llength $head] != 2 || [llength $regfiles] != 4} {
 set channel 6.48
 set row 0.27
 set core [$block getCoreArea]
-set x [expr {[$core xMin] / 1000.0}]
-set ram_height 84.0
-set y [expr {[$core yMin] / 1000.0 + round(([$core dy] / 1000.0 - $ram_height) / 2 / $row) * $row}]
-foreach inst [concat $tail $head] {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
-  set x [expr {[[$inst getBBox] xMax] / 1000.0 + $channel}]
+set core_x [expr {[$core xMin] / 1000.0}]
+set core_south [expr {[$core yMin] / 1000.0}]
+set core_north [expr {[$core yMax] / 1000.0}]
+set ram_height [expr {[[[lindex $tail 0] getMaster] getHeight] / 1000.0}]
+set north_y [expr {$core_south + floor(($core_north - $ram_height - $core_south) / $row) * $row}]
+set x $core_x
+foreach column [list $tail $head] {
+  lassign $column south north
+  place_macro -macro_name [$south getName] -location [list $x $core_south] -orientation MY
+  place_macro -macro_name [$north getName] -location [list $x $north_y] -orientation MY
+  set x [expr {[[$south getBBox] xMax] / 1000.0 + $channel}]
 }
 
-set rf_height 28.0
+set rf_height [expr {[[[lindex $regfiles 0] getMaster] getHeight] / 1000.0}]
 set rf_gap 0.54
-set y [expr {[$core yMin] / 1000.0 + round(([$core dy] / 1000.0 - 4 * $rf_height - 3 * $rf_gap) / 2 / $row) * $row}]
+set y [expr {$core_south + round(([$core dy] / 1000.0 - 4 * $rf_height - 3 * $rf_gap) / 2 / $row) * $row}]
 foreach inst $regfiles {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   set y [expr {[[$inst getBBox] yMax] / 1000.0 + $rf_gap}]

@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
 # The M6 straps are the supply pins. VDD and VSS alternate every 2.6 um,
-# so a 161.2 um pair-row pitch of the top is 31 periods, and the top's M8
+# so a 202.8 um pair-row pitch of the top is 39 periods, and the top's M8
 # straps land on them in every row and in both orientations.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins

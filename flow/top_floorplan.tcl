@@ -18,8 +18,15 @@ set slice_master [$db findMaster tqm_slice]
 set slice_width [expr {[$slice_master getWidth] / 1000.0}]
 set slice_height [expr {[$slice_master getHeight] / 1000.0}]
 set edge 5.0
-set channel 10.0
 set spine 64.0
+
+# The pair-row pitch is a whole number of the slices' 5.2 um supply strap
+# periods, so that the M8 straps land on every row, with a channel of at
+# least 8 um between rows.
+set strap_period 5.2
+set row_pitch [expr {ceil(($slice_height + 8.0) / $strap_period) * $strap_period}]
+set channel [expr {$row_pitch - $slice_height}]
+if {$channel > 10.0} { error "floorplan: pair-row channel [format %.2f $channel] um is over 10 um" }
 set south_band 15.0
 set north_band 20.0
 set die_width [expr {2 * $edge + 2 * $slice_width + 2 * $channel + $spine}]

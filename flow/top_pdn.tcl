@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M8 straps run over the slices' M6 supply pins, which repeat every
 # 5.2 um. The offset is taken from slice 0's first VDD pin, and the pair-row
-# pitch of 31 periods puts every other row on the same straps.
+# pitch of 39 periods puts every other row on the same straps.
 set slice ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tqm_slice" && [regexp {g_slice\\?\[0\\?\]} [$inst getName]]} {

@@ -81,17 +81,27 @@ if {[llength $macros] != 8 || [llength $rams] != 4} {
   fail "expected 4 SRAMs and 4 register files, found [llength $macros] macros"
 }
 
-# SRAMs in one row along the west side, tail window outermost
+# SRAMs in two columns along the west side, tail window outermost, each
+# column flush with the core's south and north edges (within a row, since
+# placement snaps macros to the routing grid)
 set rams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $rams]
 set order {}
 foreach inst $rams {
   lappend order [expr {[string match -nocase *tail* [$inst getName]] ? "tail" : "head"}]
-  if {[[$inst getBBox] yMin] != [[[lindex $rams 0] getBBox] yMin]} {
-    fail "[$inst getName] is out of the SRAM row"
-  }
 }
 if {$order ne {tail tail head head}} {
   fail "SRAM order from the west is $order, not tail tail head head"
+}
+set row_height 270
+foreach {first second} $rams {
+  if {[[$first getBBox] xMin] != [[$second getBBox] xMin]} {
+    fail "[$first getName] and [$second getName] are not in one column"
+  }
+  set south [expr {min([[$first getBBox] yMin], [[$second getBBox] yMin])}]
+  set north [expr {max([[$first getBBox] yMax], [[$second getBBox] yMax])}]
+  if {$south - [$core yMin] >= $row_height || [$core yMax] - $north >= $row_height} {
+    fail "SRAM column of [$first getName] is not flush with the core's south and north edges"
+  }
 }
 
 # keep-outs: no placement row within the halo of a macro
