@@ -23,3 +23,5 @@ mutants:
 # global placement, its floorplan check and the early checks of both levels
 ci:
 	$(MAKE) -j2 mutants early-ci THREADS=7
+
+include flow/checks.mk

@@ -25,20 +25,20 @@ proc output_net {inst} {
 
 # Scan endpoints seen from a net through buffers and inverters: scan inputs
 # of flops, scan output ports and scan input pins of hardened blocks, each
-# with the inversion from the net to it. A flop's output net also feeds
+# with the inversion from the net to it and the cells passed. A flop's output net also feeds
 # functional logic, so other ports and pins are passed over.
 proc endpoints {net inverted} {
   set found {}
   set seen {}
-  set queue [list [list $net $inverted]]
+  set queue [list [list $net $inverted 0]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net inverted
+    lassign $item net inverted stages
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] 1
     foreach bterm [$net getBTerms] {
       if {[string match {scan_out\[*} [$bterm getName]]} {
-        lappend found [list port $bterm $inverted]
+        lappend found [list port $bterm $inverted $stages]
       }
     }
     foreach iterm [$net getITerms] {
@@ -49,18 +49,18 @@ proc endpoints {net inverted} {
       set next [output_net $inst]
       if {[$master isBlock]} {
         if {[string match {scan_in\[*} [[$iterm getMTerm] getName]]} {
-          lappend found [list block $iterm $inverted]
+          lappend found [list block $iterm $inverted $stages]
         }
       } elseif {[string match SDF* $cell]} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found [list flop $inst $inverted]
+          lappend found [list flop $inst $inverted $stages]
         }
       } elseif {$next eq "NULL"} {
         continue
       } elseif {[regexp {^(BUF|HB)} $cell]} {
-        lappend queue [list $next $inverted]
+        lappend queue [list $next $inverted [expr {$stages + 1}]]
       } elseif {[regexp {^INV} $cell]} {
-        lappend queue [list $next [expr {!$inverted}]]
+        lappend queue [list $next [expr {!$inverted}] [expr {$stages + 1}]]
       }
     }
   }
@@ -84,6 +84,7 @@ set chains {}
 set block_chains 0
 set on_chains {}
 set total 0
+set buffers 0
 foreach item $ports {
   lassign $item index port
   set net [$port getNet]
@@ -95,7 +96,8 @@ foreach item $ports {
     if {[llength $found] != 1} {
       fail "chain $index: [llength $found] scan endpoints after $length flops on net [$net getName]"
     }
-    lassign [lindex $found 0] kind object inverted
+    lassign [lindex $found 0] kind object inverted stages
+    incr buffers $stages
     if {$kind eq "flop"} {
       set name [$object getName]
       if {[dict exists $on_chains $name]} { fail "chain $index: $name is already on chain [dict get $on_chains $name]" }
@@ -132,7 +134,7 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
-puts "scan_shift $level trace: [llength $chains] chains, $total of $scan_flops scan flops, $block_chains chains through hardened blocks"
+puts "scan_shift $level trace: [llength $chains] chains, $total of $scan_flops scan flops, $buffers buffers and inverters, $block_chains chains through hardened blocks"
 if {$total != $scan_flops} { fail "[expr {$scan_flops - $total}] scan flops are on no chain of $level" }
 if {[llength $chains] == 0} { fail "$level has no chains of its own" }
 
