@@ -38,7 +38,8 @@ yosys -q -l "$out/queue_state.log" -p "read_slang --top tqm_queue_state rtl/tqm_
   > /dev/null 2>&1 || fail "yosys elaboration of $queue_state, see $out/queue_state.log"
 echo "four_state_reset: tqm_queue_state simulated from its Yosys elaboration"
 
-# The concurrent assertions are left out because Icarus cannot run them.
+# Icarus cannot run concurrent assertions, so only those of tqm_queue_state
+# are checked, as Yosys turns them into immediate ones.
 iverilog -g2012 -gsupported-assertions -o "$out/four_state_reset.vvp" -s four_state_reset_tb \
   $sources "$out/queue_state.v" tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv \
   scripts/four_state_reset.sv > "$out/compile.log" 2>&1 || fail "iverilog, see $out/compile.log"
@@ -48,6 +49,8 @@ status=$?
 grep -E '^(MISS|four_state_reset)' "$out/simulation.log"
 [ $status -eq 124 ] && fail "simulation over $time_limit s"
 [ $status -eq 0 ] || fail "vvp exit status $status, see $out/simulation.log"
+errors=$(grep -c '^ERROR' "$out/simulation.log")
+[ "$errors" -eq 0 ] || fail "$errors assertion failures, see $out/simulation.log"
 grep -qx 'four_state_reset PASS' "$out/simulation.log" && exit 0
 grep -q '^four_state_reset FAIL' "$out/simulation.log" && exit 1
 fail "no result line in $out/simulation.log"
