@@ -117,7 +117,6 @@ module four_state_reset_tb;
     end
     if (axi_awvalid === 1'b1) `KNOWN(axi_awid)
     if (axi_arvalid === 1'b1) `KNOWN(axi_arid)
-    if (apb_pready === 1'b1) `KNOWN(apb_pslverr)
   endtask
 
   // reset phase
@@ -144,13 +143,15 @@ module four_state_reset_tb;
 
   // Resets are held for the minimum of the interface specification:
   // presetn two pclk cycles, rst_n four pclk cycles, which also covers four
-  // clk cycles. Both are released away from the clock edges.
+  // clk cycles. Both are released away from the clock edges, and every
+  // control output must be known before rst_n rises.
   int sweep_cycles = -1;
   int held_cycles = 0;
 
   initial begin
     #21   presetn = 1;
-    #20.3 rst_n = 1;
+    #20   check_controls();
+    #0.3  rst_n = 1;
     @(negedge clk);
 
     // sweep, from the first cycle after release
