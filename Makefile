@@ -4,7 +4,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all model bench mutants ci
+.PHONY: all model bench mutants coverage ci
 
 all: slice-place
 
@@ -19,9 +19,15 @@ bench:
 mutants:
 	signoff run signoff/parma_tqm.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
 
-# continuous integration: bench and mutants beside the slice flow through
-# global placement, its floorplan check and the early checks of both levels
+# line and branch coverage of every bench run, on two threads because CI runs
+# it beside the mutants
+coverage:
+	signoff run signoff/parma_tqm.toml --only lock,design,coverage -j 2 --out build/signoff/coverage
+
+# continuous integration: bench, mutants and coverage beside the slice flow
+# through global placement, its floorplan check and the early checks of both
+# levels
 ci:
-	$(MAKE) -j2 mutants early-ci THREADS=7
+	$(MAKE) -j3 mutants coverage early-ci THREADS=7
 
 include flow/checks.mk
