@@ -473,7 +473,7 @@ A Python reference model (model/tqm_model.py) follows this plan's queue
 rules and the interface specification's drop marking, and generates the CoDel
 trace that the testbench replays. Two Murphi models, run by ``make model``,
 check the spill and refill messages and the dequeue pipeline before the RTL
-depends on them. The pipeline model writes state A at the S1 edge with one
-forwarding register, as the first RTL did; the RTL now writes it from S2 with
-two forwarding registers, which the model does not cover yet. The self-checking testbench drives the top level from the
+depends on them. The pipeline model follows the S2 write-back with its two
+state A forwarding registers and the forwarding of dropping and law_pending
+from S2. The self-checking testbench drives the top level from the
 interface specification; its runs and figures are listed in the README.

@@ -15,7 +15,10 @@ PIPELINE_FLAGS := --deadlock-detection stuttering
 
 # switch, then the error that the model must report with the switch off
 MESSAGE_SWITCHES  := HOLD_UNTIL_OLDER_READS:spill.write.to.a.ring.place.whose.read.is.outstanding
-PIPELINE_SWITCHES := FORWARD_STATE_A:S1.used.a.stale.state.A \
+PIPELINE_SWITCHES := FORWARD_S2_STATE_A:S1.used.a.stale.state.A \
+                     FORWARD_S3_STATE_A:S1.used.a.stale.state.A \
+                     FORWARD_S2_DROPPING:S1.used.a.stale.dropping.bit \
+                     FORWARD_S2_LAW_START:mark.decided.on.a.stale.state.B \
                      USE_LAW_PENDING:mark.decided.on.a.stale.state.B \
                      CLEAR_PENDING_AFTER_WRITE:mark.decided.on.a.stale.state.B \
                      BUFFER_HIT_IN_S0:delivered.entry.is.not.the.oldest

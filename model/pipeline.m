@@ -13,7 +13,10 @@ const
 
   -- Each switch set the other way removes one rule of the design and gives
   -- a counterexample.
-  FORWARD_STATE_A: true;
+  FORWARD_S2_STATE_A: true;
+  FORWARD_S3_STATE_A: true;
+  FORWARD_S2_DROPPING: true;
+  FORWARD_S2_LAW_START: true;
   USE_LAW_PENDING: true;
   -- false: law_pending falls at the edge that writes state B
   CLEAR_PENDING_AFTER_WRITE: true;
@@ -70,6 +73,19 @@ type
     b_read: version_t;
   end;
 
+  -- write-back registers of this queue's dequeues
+  s2_t: record
+    a_write: boolean;
+    a_data: version_t;
+    dropping: boolean;
+    start: boolean;
+  end;
+
+  s3_t: record
+    a_write: boolean;
+    a_data: version_t;
+  end;
+
 var
   -- head window: state flip-flops, SRAM contents, buffers
   slot_state: array [slot_t] of slot_state_t;
@@ -91,11 +107,11 @@ var
 
   -- dequeue pipeline
   s1: s1_t;
+  s2: s2_t;
+  s3: s3_t;
 
   -- CoDel state: A and B in register files, the rest in flip-flops
   state_a: version_t;
-  a_forward_valid: boolean;
-  a_forward: version_t;
   state_b: version_t;
   dropping: boolean;
   law_pending: boolean;
@@ -106,6 +122,7 @@ var
   enqueued: live_t;
   a_expected: version_t;
   b_expected: version_t;
+  dropping_expected: boolean;
 
 
 -- common functions
@@ -259,6 +276,32 @@ begin
 end;
 
 
+-- Renumber the state versions so that the scoreboard's latest is 0. States
+-- that differ only in how many writes came before then merge.
+procedure flip(var version: version_t);
+begin
+  if !isundefined(version) then
+    version := 1 - version;
+  endif;
+end;
+
+procedure renumber_versions();
+begin
+  if a_expected = 1 then
+    flip(state_a);
+    flip(s1.a_read);
+    flip(s2.a_data);
+    flip(s3.a_data);
+    a_expected := 0;
+  endif;
+  if b_expected = 1 then
+    flip(state_b);
+    flip(s1.b_read);
+    b_expected := 0;
+  endif;
+end;
+
+
 -- order, ownership and data: the head from the read pointer, then the ring,
 -- then the tail, hold consecutive entries after the one in S1
 
@@ -353,7 +396,7 @@ rule "cycle"
   (beat -> (read_count > 0 & (!rb[0].valid | !rb[1].valid))) &
   (write_response -> ring_count > ring_committed) &
   (codel != NOT_OK -> (s1.valid & s1.hit)) &
-  (codel = OK_DUE -> (dropping & s1.b_read = b_expected)) &
+  (codel = OK_DUE -> (dropping_expected & s1.b_read = b_expected)) &
   (draining -> (request = THIS_QUEUE & !enqueue & codel = NOT_OK &
                 beat = (read_count > 0 & (!rb[0].valid | !rb[1].valid)) &
                 write_response = (ring_count > ring_committed)))
@@ -363,11 +406,13 @@ var next_s1: s1_t;
 var found: boolean;
 var seq: seq_t;
 var a_in: version_t;
+var s1_dropping: boolean;
+var s1_law_pending: boolean;
 var b_fresh: boolean;
 var ok_to_drop: boolean;
 var due: boolean;
 var mark: boolean;
-var write_a: boolean;
+var next_s2: s2_t;
 var next_dropping: boolean;
 var start_law: boolean;
 var spilled: boolean;
@@ -376,16 +421,31 @@ var drained: boolean;
 var slot: slot_t;
 var rb_free: rb_index_t;
 begin
-  -- register-file reads issued by S0 at this edge return the old words
   undefine next_s1;
   next_s1.valid := false;
-  next_s1.a_read := state_a;
-  next_s1.b_read := state_b;
-
-  -- S1: data, CoDel decision, state A write-back
-  write_a := false;
+  undefine next_s2;
+  next_s2.a_write := false;
+  next_s2.dropping := false;
   start_law := false;
-  next_dropping := dropping;
+
+  -- S1 takes state A from S2, else from S3, else from the register file,
+  -- dropping from S2, and sees a law that S2 starts as pending
+  if FORWARD_S2_STATE_A & s2.a_write then
+    a_in := s2.a_data;
+  elsif FORWARD_S3_STATE_A & s3.a_write then
+    a_in := s3.a_data;
+  elsif s1.valid then
+    a_in := s1.a_read;
+  endif;
+  if FORWARD_S2_DROPPING & s2.a_write then
+    s1_dropping := s2.dropping;
+  else
+    s1_dropping := dropping;
+  endif;
+  s1_law_pending := law_pending | (FORWARD_S2_LAW_START & s2.start);
+  next_dropping := s1_dropping;
+
+  -- S1: data and CoDel decision
   if s1.valid then
     if s1.hit then
       if isundefined(s1.seq) then
@@ -403,28 +463,26 @@ begin
         error "delivered entry is not the oldest";
       endif;
 
-      if FORWARD_STATE_A & a_forward_valid then
-        a_in := a_forward;
-      else
-        a_in := s1.a_read;
-      endif;
       if a_in != a_expected then
         error "S1 used a stale state A";
       endif;
-      write_a := true;
+      if s1_dropping != dropping_expected then
+        error "S1 used a stale dropping bit";
+      endif;
+      next_s2.a_write := true;
 
       b_fresh := s1.b_read = b_expected;
       ok_to_drop := codel != NOT_OK;
       -- a stale next drop time lies before the last mark, so it is due
       due := codel = OK_DUE | !b_fresh;
       mark := false;
-      if dropping then
+      if s1_dropping then
         if !ok_to_drop then
           next_dropping := false;
-        elsif !(USE_LAW_PENDING & law_pending) & due then
+        elsif !(USE_LAW_PENDING & s1_law_pending) & due then
           mark := true;
         endif;
-      elsif ok_to_drop & !(USE_LAW_PENDING & law_pending) then
+      elsif ok_to_drop & !(USE_LAW_PENDING & s1_law_pending) then
         mark := true;
         next_dropping := true;
       endif;
@@ -456,24 +514,31 @@ begin
       endfor;
       enqueued := enqueued - 1;
     elsif s1.empty_everywhere then
-      if FORWARD_STATE_A & a_forward_valid then
-        a_in := a_forward;
-      else
-        a_in := s1.a_read;
-      endif;
       if a_in != a_expected then
         error "S1 used a stale state A";
       endif;
-      write_a := true;
+      next_s2.a_write := true;
       next_dropping := false;
     endif;
   endif;
+
+  -- the new words go to S2, and the scoreboard takes them at once
+  if next_s2.a_write then
+    a_expected := (a_in + 1) % 2;
+    next_s2.a_data := a_expected;
+    next_s2.dropping := next_dropping;
+    dropping_expected := next_dropping;
+  endif;
+  next_s2.start := start_law;
 
   -- S0: occupancy first in the cycle
   bank_busy[0] := request = OTHER_BANK0;
   bank_busy[1] := request = OTHER_BANK1;
   if request = THIS_QUEUE then
+    -- register-file reads at this edge return the old words
     next_s1.valid := true;
+    next_s1.a_read := state_a;
+    next_s1.b_read := state_b;
     next_s1.empty_everywhere := empty_everywhere();
     next_s1.hit := slot_state[read_pointer] = VALID;
     if next_s1.hit then
@@ -578,7 +643,7 @@ begin
     endif;
   endfor;
 
-  -- control law and state B write-back
+  -- control law: started by S1, state B written LAW_LATENCY edges later
   if law_stage = LAW_LATENCY then
     state_b := b_expected;
     if CLEAR_PENDING_AFTER_WRITE then
@@ -598,20 +663,24 @@ begin
       error "control law started while one is in flight";
     endif;
     law_stage := 1;
-    law_pending := true;
     b_expected := (b_expected + 1) % 2;
   endif;
 
-  -- state A write-back and its forwarding register
-  a_forward_valid := write_a;
-  if write_a then
-    a_expected := (a_in + 1) % 2;
-    state_a := a_expected;
-    a_forward := a_expected;
-  else
-    undefine a_forward;
+  -- S2 writes state A, dropping and law_pending, and S3 keeps its state A
+  if s2.a_write then
+    state_a := s2.a_data;
+    dropping := s2.dropping;
   endif;
-  dropping := next_dropping;
+  if s2.start then
+    law_pending := true;
+  endif;
+  s3.a_write := s2.a_write;
+  if s2.a_write then
+    s3.a_data := s2.a_data;
+  else
+    undefine s3.a_data;
+  endif;
+  s2 := next_s2;
 
   -- inputs registered at this edge
   if write_response then
@@ -643,6 +712,7 @@ begin
 
   s1 := next_s1;
   rotate_window();
+  renumber_versions();
 end;
 endruleset;
 
@@ -688,9 +758,13 @@ begin
   read_count := 0;
   undefine s1;
   s1.valid := false;
+  undefine s2;
+  s2.a_write := false;
+  s2.dropping := false;
+  s2.start := false;
+  undefine s3;
+  s3.a_write := false;
   state_a := 0;
-  a_forward_valid := false;
-  undefine a_forward;
   state_b := 0;
   dropping := false;
   law_pending := false;
@@ -699,6 +773,7 @@ begin
   enqueued := 0;
   a_expected := 0;
   b_expected := 0;
+  dropping_expected := false;
 end;
 
 
@@ -706,5 +781,5 @@ invariant "head, ring and tail hold every live entry once, in order"
   order_ok();
 
 invariant "law_pending covers the law in flight"
-  USE_LAW_PENDING -> (law_stage != 0 -> law_pending);
+  USE_LAW_PENDING -> (law_stage != 0 -> (law_pending | s2.start));
 
