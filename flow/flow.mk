@@ -78,6 +78,45 @@ $(SLICE_DIR)/5_1_global.odb: $(SLICE_DIR)/4_scan.odb FORCE
 $(SLICE_DIR)/5_place.odb: $(SLICE_DIR)/5_1_global.odb FORCE
 	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/place_detail.tcl,,$(call SLICE_STAGE,5_place,place_detail.tcl))
 
+# clock tree, routing and fill
+$(SLICE_DIR)/6_1_cts.odb: $(SLICE_DIR)/5_place.odb FORCE
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/cts.tcl,,$(call SLICE_STAGE,6_1_cts,cts.tcl))
+
+$(SLICE_DIR)/6_2_groute.odb: $(SLICE_DIR)/6_1_cts.odb FORCE
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call SLICE_STAGE,6_2_groute,groute.tcl))
+
+$(SLICE_DIR)/6_3_droute.odb: $(SLICE_DIR)/6_2_groute.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call SLICE_STAGE,6_3_droute,droute.tcl))
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_3_droute.odb FORCE
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call SLICE_STAGE,6_final,finish.tcl))
+
+# GDS: the stream of the final DEF with the kit's cell layouts
+# The fakeram and fakeregfile views have no layout, so they stay empty
+# cells of the stream.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KIT_GDS = $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_*_220121a.gds)
+KIT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+# $(call gds,DIR,DESIGN,EXTRA_LEFS,EXTRA_GDS)
+gds = $${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+    --output $(1)/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(1) && \
+  GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(2) -rd in_def=$(1)/6_final.def \
+    -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(1)/6_final.gds \
+    -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/6_gds.log 2>&1
+
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb FORCE
+	@$(call stage,$@,$<,,$(call gds,$(SLICE_DIR),tqm_slice,,))
+
+.PHONY: slice-cts slice-groute slice-droute slice-final slice-gds
+slice-cts: $(SLICE_DIR)/6_1_cts.odb
+slice-groute: $(SLICE_DIR)/6_2_groute.odb
+slice-droute: $(SLICE_DIR)/6_3_droute.odb
+slice-final: $(SLICE_DIR)/6_final.odb
+slice-gds: $(SLICE_DIR)/6_final.gds
+
 # CI: the slice through global placement in a folder of its own, without
 # timing-driven placement, then its floorplan and scan targets. The top's
 # netlist is built beside it for the early check.
@@ -105,17 +144,20 @@ slice-global: $(SLICE_DIR)/5_1_global.odb
 slice-place: $(SLICE_DIR)/5_place.odb
 
 # slice views for the top: abstract, then one timing view a session
+# The views come from the final database. SLICE_VIEW_DB = 5_place gives
+# early views from the placed slice, for work on the top's floorplan.
+SLICE_VIEW_DB ?= 6_final
 SLICE_VIEWS := $(SLICE_DIR)/views
-VIEW_STAGE = cd $(TQM_ROOT) && CORNER=$(1) BUILD_DIR=$(SLICE_DIR) FLOW_DIR=$(FLOW_DIR) \
-  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/6_views_$(1).log $(FLOW_DIR)/slice_views.tcl
+VIEW_STAGE = cd $(TQM_ROOT) && CORNER=$(1) VIEW_DATABASE=$(SLICE_VIEW_DB).odb BUILD_DIR=$(SLICE_DIR) FLOW_DIR=$(FLOW_DIR) \
+  $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(SLICE_DIR)/logs/7_views_$(1).log $(FLOW_DIR)/slice_views.tcl
 
-VIEW_INPUTS = $(SLICE_DIR)/5_place.odb $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/slice_views.tcl
+VIEW_INPUTS = $(SLICE_DIR)/$(SLICE_VIEW_DB).odb $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/slice_views.tcl
 
-$(SLICE_VIEWS)/tqm_slice.lef $(SLICE_VIEWS)/tqm_slice_SS.lib &: $(SLICE_DIR)/5_place.odb FORCE
+$(SLICE_VIEWS)/tqm_slice.lef $(SLICE_VIEWS)/tqm_slice_SS.lib &: $(SLICE_DIR)/$(SLICE_VIEW_DB).odb FORCE
 	@mkdir -p $(SLICE_VIEWS)
 	@$(call stage,$(SLICE_VIEWS)/tqm_slice.lef,$(VIEW_INPUTS),,$(call VIEW_STAGE,SS))
 
-$(SLICE_VIEWS)/tqm_slice_%.lib: $(SLICE_DIR)/5_place.odb FORCE
+$(SLICE_VIEWS)/tqm_slice_%.lib: $(SLICE_DIR)/$(SLICE_VIEW_DB).odb FORCE
 	@mkdir -p $(SLICE_VIEWS)
 	@$(call stage,$@,$(VIEW_INPUTS),,$(call VIEW_STAGE,$*))
 
@@ -156,6 +198,31 @@ $(TOP_DIR)/5_1_global.odb: $(TOP_DIR)/4_scan.odb FORCE
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global.odb FORCE
 	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_detail.tcl,,$(call TOP_STAGE,5_place,place_detail.tcl))
 
+# top clock trunk and tree, routing and fill
+SLICE_LATENCY_PS ?= 240
+export SLICE_LATENCY_PS
+$(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb FORCE
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_cts.tcl,$(SLICE_LATENCY_PS),$(call TOP_STAGE,6_1_cts,top_cts.tcl))
+
+$(TOP_DIR)/6_2_groute.odb: $(TOP_DIR)/6_1_cts.odb FORCE
+	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call TOP_STAGE,6_2_groute,groute.tcl))
+
+$(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call TOP_STAGE,6_3_droute,droute.tcl))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_3_droute.odb FORCE
+	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
+	@$(call stage,$@,$^,,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
+
+.PHONY: top-cts top-groute top-droute top-final top-gds
+top-cts: $(TOP_DIR)/6_1_cts.odb
+top-groute: $(TOP_DIR)/6_2_groute.odb
+top-droute: $(TOP_DIR)/6_3_droute.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
 .PHONY: slice-views top-synth top-floorplan top-pdn top-scan top-global top-place
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
@@ -176,3 +243,20 @@ $(TOP_DIR)/5_place.png: $(TOP_DIR)/5_place.odb FORCE
 
 .PHONY: images
 images: $(SLICE_DIR)/5_place.png $(TOP_DIR)/5_place.png
+
+# Whole sign-off: both levels to GDS with their views, the sign-off command
+# on each level, then the project's own checks. Every step runs even when an
+# earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: slice-gds slice-views
+	cd $(TQM_ROOT) && signoff run signoff/tqm_slice.toml -j $(THREADS)
+
+signoff-top: top-gds
+	cd $(TQM_ROOT) && signoff run signoff/parma_tqm.toml -j $(THREADS)
+
+signoff:
+	@failed=""; \
+	for target in signoff-slice signoff-top $(SIGNOFF_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -1,0 +1,260 @@
+# Top clock: trunk from the southwest corner, a tap at each pair station,
+# local trees for the spine's own flip-flops padded to the slices' latency
+set corners {SS FF}
+set database 5_place.odb
+source $::env(FLOW_DIR)/setup.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+read_sdc constraints/parma_tqm.sdc
+
+# The trunk's long nets go to the upper layers when routed, so the top's
+# clock nets are estimated on M7 rather than M5.
+set_wire_rc -clock -layer M7
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set pad_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
+set slice_master [$db findMaster tqm_slice]
+set dbu 1000
+
+# The slice's registers see their clock this long after its clock pin, at
+# SS (the slice's tree report, mean register latency). The spine's own
+# flip-flops are clocked that much after the slice pins.
+set slice_latency [expr {[info exists ::env(SLICE_LATENCY_PS)] ? $::env(SLICE_LATENCY_PS) : 240}]
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Creates a buffer at x y (dbu) that drives a new net, with its input on
+# the given net, and returns the new net.
+set buffer_count 0
+proc add_buffer {master input_net x y prefix} {
+  global block buffer_count
+  incr buffer_count
+  set inst [odb::dbInst_create $block $master ${prefix}_$buffer_count]
+  set net [odb::dbNet_create $block ${prefix}_net_$buffer_count]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  set site_width 54
+  set row_height 270
+  $inst setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Runs a wire of repeaters from one point to another, one every step, and
+# returns the net at the far end.
+proc add_wire {input_net from to step prefix} {
+  global trunk_buffer
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set net [add_buffer $trunk_buffer $net $x $y $prefix]
+  }
+  return $net
+}
+
+# sinks
+set clock_net [[$block findBTerm clk] getNet]
+set slice_pins {}
+set local_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] getMaster] eq $slice_master} {
+    lappend slice_pins $iterm
+  } else {
+    lappend local_sinks $iterm
+  }
+}
+if {[llength $slice_pins] != 8} {
+  error "clock: expected 8 slice clock pins on [$clock_net getName], found [llength $slice_pins]"
+}
+
+# Station taps at the height of each pair's clock pins, on the spine's
+# centre line.
+set rows {}
+foreach iterm $slice_pins {
+  regexp {g_slice\\?\[(\d+)\\?\]} [[$iterm getInst] getName] -> index
+  dict lappend rows [expr {$index / 2}] $iterm
+}
+set spine_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set tap_y {}
+for {set row 0} {$row < 4} {incr row} {
+  set heights {}
+  foreach iterm [dict get $rows $row] {
+    lappend heights [lindex [center [$iterm getBBox]] 1]
+  }
+  lappend tap_y [expr {([lindex $heights 0] + [lindex $heights 1]) / 2}]
+}
+
+# trunk
+# From the clock port along the south band to the spine, up the spine's
+# centre to mid-height, then an H: equal wire from the middle to each of the
+# four taps, so that the eight slice pins see the same delay.
+set step [expr {100 * $dbu}]
+set port_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set port_x [lindex [center $port_box] 0]
+set band_y [expr {[$core yMin] + 6 * $dbu}]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+set net [add_buffer $trunk_buffer $clock_net $port_x $band_y clock_trunk]
+set net [add_wire $net [list $port_x $band_y] [list $spine_x $band_y] $step clock_trunk]
+set middle_y [expr {([lindex $tap_y 1] + [lindex $tap_y 2]) / 2}]
+set net [add_wire $net [list $spine_x $band_y] [list $spine_x $middle_y] $step clock_trunk]
+set south_y [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2}]
+set north_y [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2}]
+set south_net [add_wire $net [list $spine_x $middle_y] [list $spine_x $south_y] $step clock_trunk]
+set north_net [add_wire $net [list $spine_x $middle_y] [list $spine_x $north_y] $step clock_trunk]
+set tap_nets {}
+foreach row {0 1} {
+  lappend tap_nets [add_wire $south_net [list $spine_x $south_y] [list $spine_x [lindex $tap_y $row]] $step clock_tap]
+}
+foreach row {2 3} {
+  lappend tap_nets [add_wire $north_net [list $spine_x $north_y] [list $spine_x [lindex $tap_y $row]] $step clock_tap]
+}
+
+# Each tap drives its pair's two slice pins and the pad chain of its
+# station's local tree.
+set local_nets {}
+for {set row 0} {$row < 4} {incr row} {
+  set tap_net [lindex $tap_nets $row]
+  foreach iterm [dict get $rows $row] {
+    $iterm connect $tap_net
+  }
+  set local_net [add_buffer $pad_buffer $tap_net $spine_x [lindex $tap_y $row] clock_pad]
+  lappend local_nets $local_net
+}
+
+# The spine's own sinks join the local tree of the nearest tap.
+foreach iterm $local_sinks {
+  set y [lindex [center [[$iterm getInst] getBBox]] 1]
+  set nearest 0
+  for {set row 1} {$row < 4} {incr row} {
+    if {abs($y - [lindex $tap_y $row]) < abs($y - [lindex $tap_y $nearest])} {
+      set nearest $row
+    }
+  }
+  $iterm connect [lindex $local_nets $nearest]
+}
+
+# local trees
+# Every clock gate's output gets its own tree too, since only the listed
+# nets are built.
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set tree_nets {}
+foreach net $local_nets {
+  lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+global_connect
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list $tree_buffers \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+set ::clock_tree_built 1
+read_sdc constraints/parma_tqm.sdc
+estimate_parasitics -placement
+
+# padding
+# Each station's local tree is delayed until its flip-flops are clocked at
+# the slice registers' arrival: the pins' arrival plus the slice's own
+# latency. Pad buffers go in series ahead of the station's first pad
+# buffer, and the result is measured again.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc station_sinks {local_net} {
+  set pins {}
+  set nets [list $local_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[string match *DF* $master]} {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# A pad buffer adds about 22 ps at SS. The count is rounded down, so the
+# local trees approach the target from below.
+set pad_delay 22.0
+for {set round 0} {$round < 2} {incr round} {
+  for {set row 0} {$row < 4} {incr row} {
+    set slice_arrival [mean_arrival [lmap iterm [dict get $rows $row] {get_pins [[$iterm getInst] getName]/clk}]]
+    set sinks [station_sinks [lindex $local_nets $row]]
+    set local_arrival [mean_arrival $sinks]
+    set missing [expr {$slice_arrival + $slice_latency - $local_arrival}]
+    set count [expr {int(floor($missing / $pad_delay))}]
+    puts [format "clock: station %d, slice pins %.1f ps, %d local flip-flops at %.1f ps, %.1f ps short, %d pad buffers" \
+      $row $slice_arrival [llength $sinks] $local_arrival $missing $count]
+    if {$count <= 0} continue
+    # The chain is cut in ahead of the first pad buffer.
+    set first_pad [[lindex $local_nets $row] getFirstOutput]
+    set first_pad [$first_pad getInst]
+    set input [$first_pad findITerm A]
+    set tap_net [$input getNet]
+    $input disconnect
+    lassign [center [$first_pad getBBox]] x y
+    set net $tap_net
+    for {set index 0} {$index < $count} {incr index} {
+      set net [add_buffer $pad_buffer $net $x $y clock_pad]
+    }
+    $input connect $net
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+report_clock_skew
+report_clock_latency
+
+# repair
+repair_design
+repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+write_db $build/6_1_cts.odb
