@@ -113,6 +113,31 @@ def offset_plan(qid, start, sojourn):
     return plan
 
 
+# one queue in every slice: a mark exactly at drop_next and one cycle before it,
+# twice, so that the law's spacing is checked to the cycle in every slice
+BOUNDARY_QUEUES = [(slice_number << 6) | 0x30 for slice_number in range(8)]
+
+
+def boundary_plan(qid, start, sojourn):
+    """Dequeues of one queue: enter dropping, then just before and at drop_next twice."""
+    state = model.CodelState()
+    plan = []
+
+    def dequeue(cycle, mark):
+        got = model.codel_dequeue(state, cycle, cycle - sojourn, TARGET, INTERVAL)
+        if got != bool(mark):
+            raise SystemExit(f"queue {qid:#05x} at {cycle}: CoDel marks {got}, plan intends {mark}")
+        plan.append((cycle, qid, sojourn, mark, False))
+
+    dequeue(start, 0)
+    dequeue(start + INTERVAL, 1)
+    for _ in range(2):
+        due = state.drop_next
+        dequeue(due - 1, 0)
+        dequeue(due, 1)
+    return plan
+
+
 def schedule(dequeues):
     """Place one enqueue for every dequeue and return the enqueue cycles."""
     enqueue_cycles = set()
@@ -171,6 +196,8 @@ def main():
     args = parser.parse_args()
 
     dequeues = DEQUEUES + offset_plan(QUEUE_F, 700, 100)
+    for number, qid in enumerate(BOUNDARY_QUEUES):
+        dequeues += boundary_plan(qid, 900 + 3 * number, 100)
     events = build_events(dequeues)
     start = events[0][0]
     events = [(cycle - start, op, qid) for cycle, op, qid in events]

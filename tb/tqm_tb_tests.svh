@@ -179,7 +179,7 @@
   task automatic run_latency();
     longint base;
     int     qid;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 16000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 12, 4096);
     sb.strict_empty = 1;
@@ -230,12 +230,48 @@
     end
     enq_mode = ENQ_LIST;
     drain(2000);
+    walk_head_places();
     $display("FIGURE deq_latency_cycles %0d", max_plain_latency);
     probe_south_outputs(32);
     if (plain_latency_samples < 100) begin
       report_error($sformatf("only %0d dequeues without contention", plain_latency_samples));
     end
     check_counters(1);
+  endtask
+
+  // Every head place of every queue delivers the entry written to it and then, once the
+  // read pointer has moved past, answers empty while the queue holds nothing. Eight rounds
+  // of one enqueue and two dequeues per queue walk the read pointer once around.
+  task automatic walk_head_places();
+    longint base;
+    longint empties_before;
+    int     qid;
+    empties_before = sb.empties;
+    base = cycle + 16;
+    for (int n = 0; n < WINDOW_SLOTS; n++) begin
+      for (int k = 0; k < NUM_QUEUES; k++) begin
+        qid = interleaved_queue(k);
+        enq_at[base + 2 * NUM_QUEUES * n + k] = qid;
+        deq_at[base + 2 * NUM_QUEUES * n + k + 8] = qid;
+        deq_at[base + 2 * NUM_QUEUES * n + NUM_QUEUES + k + 8] = qid;
+      end
+    end
+    while (enq_at.size() > 0 || deq_at.size() > 0) begin
+      @(posedge clk);
+      if (enq_valid && !enq_ready || deq_req_valid && !deq_req_ready) begin
+        report_error("head place walk: a transfer was not accepted in its cycle");
+      end
+      if (cycle > base + 2 * NUM_QUEUES * WINDOW_SLOTS + 16) begin
+        report_error("head place walk: transfers left unsent");
+        enq_at.delete();
+        deq_at.delete();
+      end
+    end
+    wait_until_answered(100);
+    if (sb.empties - empties_before != WINDOW_SLOTS * NUM_QUEUES) begin
+      report_error($sformatf("head place walk: %0d empty answers, expected %0d",
+                             sb.empties - empties_before, WINDOW_SLOTS * NUM_QUEUES));
+    end
   endtask
 
   // South-edge outputs come from flip-flops, so inputs changed within a cycle must not
@@ -281,7 +317,7 @@
     bit          cut_completed;
     longint      accepted_at_reset;
     longint      delivered_at_reset;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     start_up();
     configure(32'd1234, 32'd5000, 6, 16);
     host.read_latency = 150;
@@ -292,6 +328,26 @@
     backlog_one_in = 3;
     enq_mode = ENQ_RANDOM;
     wait_cycles(400);
+
+    // Every queue gets nine entries and one dequeue, so that its ninth entry is moved
+    // from the tail and each of its tail pointers is away from zero when the reset falls.
+    // Random picks leave these queues alone until then.
+    enq_mode = ENQ_LIST;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      pick_exclude[q] = 1;
+    end
+    for (int k = 0; k <= WINDOW_SLOTS; k++) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        offer_enqueues(interleaved_queue(q), 1, 1);
+      end
+    end
+    wait_enqueues_taken(6000);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      deq_list.push_back(interleaved_queue(q));
+    end
+    wait_until_answered(1000);
+    enq_mode = ENQ_RANDOM;
+
     deq_mode = DEQ_PICK;
     deq_list.push_back(3);
     deq_list.push_back(70);
@@ -302,6 +358,13 @@
       if (cycle - start > 3000) begin
         report_error("reset_core: no read and write outstanding together");
         break;
+      end
+    end
+
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (sb.expected[q].size() < WINDOW_SLOTS) begin
+        report_error($sformatf("reset_core: queue %0d holds %0d entries at the reset, expected at least %0d",
+                               q, sb.expected[q].size(), WINDOW_SLOTS));
       end
     end
 
@@ -628,7 +691,7 @@
     int     slow_queues [];
     real    backlog_rate;
     real    port_rate;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 2, 4);
     host.write_latency = 40;
@@ -674,20 +737,22 @@
     apb_write(REG_CTRL, 1);
     host.ring_log = 12;
 
-    // full tail window with ring room stalls the port
-    stall_queue = (1 << LQID_W) | 7;
-    host.hold_aw = 1;
-    host.hold_w = 1;
-    offer_enqueues(stall_queue, 120, 1);
-    wait_cycles(300);
-    if (enq_ready || !enq_offered) begin
-      report_error("the enqueue port did not stall on a full tail window");
+    // full tail window with ring room stalls the port, in every slice in turn
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      stall_queue = (s << LQID_W) | 7;
+      host.hold_aw = 1;
+      host.hold_w = 1;
+      offer_enqueues(stall_queue, 120, 1);
+      wait_cycles(300);
+      if (enq_ready || !enq_offered) begin
+        report_error($sformatf("the enqueue port did not stall on a full tail window in slice %0d", s));
+      end
+      host.hold_aw = 0;
+      host.hold_w = 0;
+      wait_enqueues_taken(1000);
     end
-    host.hold_aw = 0;
-    host.hold_w = 0;
-    wait_enqueues_taken(1000);
 
-    drain(4000);
+    drain(8000);
 
     // reads held at the port, then read data in bursts for one slice after another
     for (int k = 0; k < 32; k++) begin
@@ -752,8 +817,9 @@
   // Finding 2: marks on several queues of one slice in consecutive cycles (A to D, one
   // cycle apart). Second review: a dropping queue served long after its next drop time
   // is marked once (F), and an empty answer while the ring still holds entries keeps the
-  // CoDel state (G). Count saturation needs 65,535 marks at least 16 cycles apart, far
-  // beyond a short run, so it is left to the reference model's self-test.
+  // CoDel state (G). Last, every queue of every slice enters the dropping state once.
+  // Count saturation needs 65,535 marks at least 16 cycles apart, far beyond a short
+  // run, so it is left to the reference model's self-test.
 
   int codel_a [4];
   int codel_p [NUM_SLICES];
@@ -787,7 +853,7 @@
     bit     burst_done;
     int     f_marks;
     int     consecutive;
-    watchdog_cycles = 46000;
+    watchdog_cycles = 60000;
     start_up();
     configure(32'd64, 32'd4096, 12, 4096);
     replay_codel_trace();
@@ -999,8 +1065,109 @@
       end
     end
     drain(4000);
+    congest_all_queues();
+    drain(2000);
     $display("FIGURE codel_marks %0d", dut_marks);
     check_counters(1);
+  endtask
+
+  // Every queue of every slice enters the dropping state once, while other queues of its
+  // slice write their own CoDel state around it. Group A holds the even queues and group B
+  // the odd ones. A is dequeued three times: once to set first_above, once after INTERVAL
+  // to mark, and once more while dropping and not yet due. B follows 900 cycles later.
+  // Between a queue's mark and its last dequeue, the queue of the other group dequeued 8
+  // cycles ahead of it in the same slice writes dropping as 0, either because it is not
+  // yet ok_to_drop or because it is empty everywhere. So a dropping bit written by another
+  // queue's dequeue, or not written by the queue's own, changes the last dequeue's mark.
+  localparam int CONGEST_ROUND = NUM_QUEUES / 2;
+
+  // queue of a group for a slot of a round, slices interleaved
+  function automatic int congest_queue(bit group_b, int slot);
+    return ((slot % NUM_SLICES) << LQID_W) | (2 * (slot / NUM_SLICES) + int'(group_b));
+  endfunction
+
+  // a round of one group, then a mixed round: the other group's queue, then this group's
+  // queue of the same slice 8 cycles later
+  task automatic congest_round(longint start, bit group_b);
+    for (int k = 0; k < CONGEST_ROUND; k++) begin
+      deq_at[start + k] = congest_queue(group_b, k);
+    end
+  endtask
+
+  task automatic congest_mixed(longint start, bit group_b);
+    for (int k = 0; k < CONGEST_ROUND; k++) begin
+      int slice;
+      int pair;
+      slice = k % NUM_SLICES;
+      pair = k / NUM_SLICES;
+      deq_at[start + 2 * NUM_SLICES * pair + slice] = congest_queue(!group_b, k);
+      deq_at[start + 2 * NUM_SLICES * pair + NUM_SLICES + slice] = congest_queue(group_b, k);
+    end
+  endtask
+
+  task automatic congest_all_queues();
+    longint base;
+    longint last;
+    int     marks_before [NUM_QUEUES];
+    foreach (marks_before[q]) begin
+      marks_before[q] = sb.marks_per_queue[q];
+    end
+
+    // an empty answer while empty everywhere clears what earlier cases left, then three
+    // entries in every queue of A and four in every queue of B
+    base = cycle + 16;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      deq_at[base + q] = interleaved_queue(q);
+    end
+    base = base + NUM_QUEUES + 16;
+    for (int k = 0; k < CONGEST_ROUND; k++) begin
+      for (int n = 0; n < 3; n++) begin
+        enq_at[base + 2 * CONGEST_ROUND * n + k] = congest_queue(0, k);
+        enq_at[base + 2 * CONGEST_ROUND * n + CONGEST_ROUND + k] = congest_queue(1, k);
+      end
+      enq_at[base + 6 * CONGEST_ROUND + k] = congest_queue(1, k);
+    end
+
+    // dequeue rounds against an INTERVAL of 4,096 cycles
+    base = base + 7 * CONGEST_ROUND + 64;
+    congest_round(base, 0);
+    congest_round(base + 900, 1);
+    congest_round(base + 4160, 0);
+    congest_mixed(base + 4160 + CONGEST_ROUND, 0);
+    congest_round(base + 5060, 1);
+    congest_mixed(base + 5060 + CONGEST_ROUND, 1);
+
+    // Both groups are now empty everywhere, B after one more empty answer, which clears
+    // first_above and dropping. One more entry each, dequeued after the drop_next that
+    // the mark left, must therefore not be marked.
+    congest_round(base + 5060 + 3 * CONGEST_ROUND, 1);
+    for (int k = 0; k < CONGEST_ROUND; k++) begin
+      enq_at[base + 6200 + k] = congest_queue(0, k);
+      enq_at[base + 6200 + CONGEST_ROUND + k] = congest_queue(1, k);
+    end
+    congest_round(base + 8300, 0);
+    congest_round(base + 9200, 1);
+    last = base + 9200 + CONGEST_ROUND;
+
+    while (enq_at.size() > 0 || deq_at.size() > 0) begin
+      @(posedge clk);
+      if (enq_valid && !enq_ready || deq_req_valid && !deq_req_ready) begin
+        report_error("every queue congested: a transfer was not accepted in its cycle");
+      end
+      if (cycle > last + 16) begin
+        report_error("every queue congested: transfers left unsent");
+        enq_at.delete();
+        deq_at.delete();
+      end
+    end
+    wait_until_answered(100);
+
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (sb.marks_per_queue[q] != marks_before[q] + 1) begin
+        report_error($sformatf("every queue congested: queue %0d marked %0d times, expected once",
+                               q, sb.marks_per_queue[q] - marks_before[q]));
+      end
+    end
   endtask
 
   // CoDel trace of the reference model, replayed cycle by cycle
