@@ -199,6 +199,10 @@ A failed read counts in REFILL_COUNT and in READ_ERROR_COUNT. A write to
 STATUS is ignored and ends without an error. STATUS.idle follows the slices
 about 5 cycles late. A write of INTERVAL below 4,096 ends with ``apb_pslverr`` and leaves the
 register unchanged, so the control law's spacing never falls below 16 cycles.
+INTERVAL must also stay below 2^31 (about 2.7 s at 800 MHz). Larger values are
+accepted, but drop_next and first_above then lie behind *now* under the
+modulo-2^32 compares, so a queue can reach ``ok_to_drop`` while its law is still
+pending.
 
 The ring geometry (RING_BASE_LO, RING_BASE_HI, RING_LOG and RING_CAPACITY)
 accepts a write only while ``CTRL.enable`` is clear and ``STATUS.idle`` is set.

@@ -91,7 +91,7 @@ spill engine                 nominates a queue with a full burst, claims, reads 
 refill prefetcher and ORT    nominates a queue, reserves four head places, reads one burst; moves tail entries when the ring is empty
 CoDel dequeue                three-stage pipeline: head entry and CoDel state read, drop decision, response
 control law                  pipelined Newton step and next drop time, written back a few cycles later
-queue-state forwarding       state written by S1 is forwarded to the next S1 of the same queue
+queue-state forwarding       state written by S2 (and still in S3) is forwarded to the next S1 of the same queue
 ============================ ==================================================
 
 Memories
@@ -103,7 +103,7 @@ memory         macro                      use                                org
 head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0, row = {queue, place bits 2:1}
                                           and move writes
 tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move reads as the head window
-CoDel state A  ``fakeregfile_64x64``      first_above, count, last_count     one word a queue, written only by S1
+CoDel state A  ``fakeregfile_64x64``      first_above, count, last_count     one word a queue, written only by S2
 CoDel state B  ``fakeregfile_64x64``      drop_next, rec_inv_sqrt            one word a queue, written only by the law
 ring write     ``fakeregfile_64x64``      spill engine                       one word a queue
 ring read      ``fakeregfile_64x64``      refill prefetcher                  one word a queue
