@@ -173,10 +173,11 @@ read_sdc constraints/parma_tqm.sdc
 estimate_parasitics -placement
 
 # padding
-# Each station's local tree is delayed until its flip-flops are clocked at
-# the slice registers' arrival: the pins' arrival plus the slice's own
-# latency. Pad buffers go in series ahead of the station's first pad
-# buffer, and the result is measured again.
+# Every tree is delayed until its flip-flops are clocked at the slice
+# registers' arrival: the slice pins' arrival plus the slice's own latency.
+# That holds for the station trees and for each clock gate's tree, which the
+# tree builder does not balance against the rest. Pad buffers go in series
+# at the root of each tree, and the result is measured again.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -185,9 +186,11 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc station_sinks {local_net} {
+# Flip-flop clock pins of one tree, through its buffers, not through the
+# clock gates below it.
+proc tree_sinks {root} {
   set pins {}
-  set nets [list $local_net]
+  set nets [list $root]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -195,10 +198,10 @@ proc station_sinks {local_net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match ICG* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
+      if {[string match BUF* $master]} {
+        # The tree builder's dummy loads have no output net.
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
       } elseif {[string match *DF* $master]} {
         lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
@@ -207,31 +210,55 @@ proc station_sinks {local_net} {
   return $pins
 }
 
-# A pad buffer adds about 22 ps at SS. The count is rounded down, so the
-# local trees approach the target from below.
-set pad_delay 22.0
-for {set round 0} {$round < 2} {incr round} {
-  for {set row 0} {$row < 4} {incr row} {
-    set slice_arrival [mean_arrival [lmap iterm [dict get $rows $row] {get_pins [[$iterm getInst] getName]/clk}]]
-    set sinks [station_sinks [lindex $local_nets $row]]
-    set local_arrival [mean_arrival $sinks]
-    set missing [expr {$slice_arrival + $slice_latency - $local_arrival}]
-    set count [expr {int(floor($missing / $pad_delay))}]
-    puts [format "clock: station %d, slice pins %.1f ps, %d local flip-flops at %.1f ps, %.1f ps short, %d pad buffers" \
-      $row $slice_arrival [llength $sinks] $local_arrival $missing $count]
-    if {$count <= 0} continue
-    # The chain is cut in ahead of the first pad buffer.
-    set first_pad [[lindex $local_nets $row] getFirstOutput]
-    set first_pad [$first_pad getInst]
-    set input [$first_pad findITerm A]
-    set tap_net [$input getNet]
-    $input disconnect
-    lassign [center [$first_pad getBBox]] x y
-    set net $tap_net
-    for {set index 0} {$index < $count} {incr index} {
-      set net [add_buffer $pad_buffer $net $x $y clock_pad]
+# Puts count buffers between a net's driver and all of its loads.
+proc pad_net {net count} {
+  global pad_buffer
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  lassign [center [$driver getBBox]] x y
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set end $net
+  for {set index 0} {$index < $count} {incr index} {
+    set end [add_buffer $pad_buffer $end $x $y clock_pad]
+  }
+  foreach iterm $loads {
+    $iterm connect $end
+  }
+}
+
+set slice_clock_pins [lmap iterm $slice_pins {get_pins [[$iterm getInst] getName]/clk}]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock_input [[$inst findITerm CLK] getNet]
+    if {[$clock_input getName] ne [[[$block findBTerm pclk] getNet] getName]} {
+      lappend gated_nets [[$inst findITerm GCLK] getNet]
     }
-    $input connect $net
+  }
+}
+
+# A pad buffer adds about 22 ps at SS. The count is rounded down, so the
+# trees approach the target from below. Station trees come first, because
+# the clock gates hang on them.
+set pad_delay 22.0
+for {set round 0} {$round < 3} {incr round} {
+  set target [expr {[mean_arrival $slice_clock_pins] + $slice_latency}]
+  set roots [expr {$round == 0 ? $local_nets : [concat $local_nets $gated_nets]}]
+  foreach root $roots {
+    set sinks [tree_sinks $root]
+    if {![llength $sinks]} continue
+    set arrival [mean_arrival $sinks]
+    set count [expr {int(floor(($target - $arrival) / $pad_delay))}]
+    puts [format "clock: %s, %d flip-flops at %.1f ps, target %.1f ps, %d pad buffers" \
+      [$root getName] [llength $sinks] $arrival $target [expr {max($count, 0)}]]
+    if {$count > 0} {
+      pad_net $root $count
+    }
   }
   global_connect
   detailed_placement

@@ -19,6 +19,14 @@ S5    tqm_slice    as S4, flow of 07:30 (fractional placement -3.6     -0.009   
                    drive cells allowed)
 T1    parma_tqm    aa2be27 spine, first netlist     placement n/r      --         --     --       --   30.8k spine    527.9 x 669.9
 T2    parma_tqm    as T1, stations kept apart       placement -234     -1.04      --     --       --   30.9k / 39.6k  527.9 x 669.9
+S6    tqm_slice    ee1b214, 1:2 floorplan 702aa3e   placement -5.2     -0.009     --     --       --   80.2k placed   149.5 x 193.05
+S7    tqm_slice    as S6, flow 29184e9              clock     +2.5     0          +10.1  0        --   --             149.5 x 193.05
+                                                    tree,
+                                                    global
+                                                    route
+T3    parma_tqm    ee1b214, 1:2 floorplan 702aa3e   placement -2.0     -0.002     --     --       --   --             392.7 x 836.5
+T4    parma_tqm    as T3, trunk and padded trees    clock     -37.8    -0.228     +10.6  --       --   --             392.7 x 836.5
+                                                    tree
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -98,3 +106,87 @@ correctly at the top yet.
 
 .. image:: top_t2_placed.png
    :width: 300
+
+S6 and T3: the 1:2 floorplan
+----------------------------
+
+With the slice at its synthesised size, the 151.2 um pair rows gave a top of
+528 x 670 um, far from the 1:2 rectangle that the floorplan asks for. The slice
+is now 193.05 um tall, with its four SRAMs stacked two high in two columns
+flush with the core's south and north edges, and its width follows the cell
+area at 53%. The pair rows are 202.8 um apart (39 supply strap periods), so the
+top is 392.7 x 836.5 um (1:2.1).
+
+T3 also carries the north band's registered copy of the ring geometry (commit
+ee1b214). T2's worst path ran from the ``ring_log`` register in the south band
+through the capacity check back into itself, because the placer had pulled the
+register toward its loads at the AXI address logic 650 um away. With one load
+per bit in each band the path is gone.
+
+============================ ============== ==============
+figure                       S4 / T2        S6 / T3
+============================ ============== ==============
+slice outline                213.0 x 151.2  149.5 x 193.05
+slice placed WNS             +0.27 ps       -5.2 ps
+top outline                  527.9 x 669.9  392.7 x 836.5
+top placed WNS               -234 ps (T2)   -2.0 ps
+============================ ============== ==============
+
+S6's worst path is inside the control law (a flip-flop with six loads driving
+a NOR2xp33), which the repair after the clock tree fixed (S7). T3's worst path
+is ``axi_arready`` into the read counter. Both placements used timing views of
+the slice written before its clock tree.
+
+.. image:: slice_s6_placed.png
+   :width: 300
+
+.. image:: top_t3_placed.png
+   :width: 200
+
+S7 and T4: clock trees
+----------------------
+
+The stock tree builder put the slice's 12 SRAM clock pins and 17 clock gates on
+a macro tree of their own and then delayed the register tree by eight buffers
+(125 ps) to match it, for 141 to 373 ps of insertion. The SRAM clock pins are
+now taken off before the tree is built and connected to the nearest leaf
+buffer of the register tree afterwards. The tree then measures 250 to 296 ps
+from the clock pin at SS without derate (mean 262 ps) and 46 ps of skew,
+against the plan's 210 ps and 50 ps. Two delay buffers (35 ps) at the root of
+the register tree still balance it against the clock gates' trees. Repair at
+SS and FF then met setup (+2.5 ps) and hold (+10.1 ps) with 4,512 hold buffers,
+most of them on SRAM inputs, at 61% utilization. Global routing on M2 to M6
+finished without overflow.
+
+The top's trunk runs from the clock pin at the southwest corner along the
+south band to the spine, up its centre to mid-height and then as an H to the
+four station taps, one BUFx16f every 100 um or less. The eight slice clock pins
+arrive within 2 ps of each other, at 451 ps with the 5% late derate on an M7
+wire estimate. Each tap also drives a pad buffer and a local tree for the
+station's own flip-flops, and every tree, each clock gate's included, is
+padded until its registers arrive at the slice pins' arrival plus 240 ps, the
+slice's own latency. The station trees came out at 672 to 678 ps against a
+target of 692 ps. The clock gates' trees are 674 to 742 ps, and padding can
+only delay them, so the top's registers spread over about 70 ps.
+
+T4 misses setup by 37.8 ps on the AXI read data inputs into the north band.
+Hold repair at FF put three HB4xp67 delay cells (about 120 ps each at SS) on
+each input, because the inputs have a minimum delay of zero from the mean
+register arrival, and the 5% derate on a 700 ps clock takes about 70 ps of
+hold margin. The capturing registers are also 95 ps earlier than the mean.
+
+======================================== ==================
+figure                                   T4
+======================================== ==================
+slice clock pins, SS, late derate        448.8 to 453.2 ps
+station trees, mean arrival              672.0 to 678.2 ps
+clock gate trees, mean arrival           674.4 to 741.7 ps
+setup WNS / TNS                          -37.8 ps / -228 ps
+hold WNS at FF                           +10.6 ps
+hold buffers                             673
+======================================== ==================
+
+The insertion through both levels is about 451 + 257 = 708 ps with the slice's
+own tree from its timing view, against the limit of 590 ps. The trunk alone
+is about 900 um to the north pair, and each 100 um repeater stage costs 33 to
+40 ps at SS on the estimate.
