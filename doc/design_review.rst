@@ -24,7 +24,7 @@ First review
    spill                          entries being spilled: a move took e1             flight from their claim; fixed commit order   ``spill``
                                   as well, or moved e5 ahead of e1 to e4
 4  Refill beats had nowhere to    Two beats for one slice on consecutive   serious  Two-beat refill buffer per slice; two-beat    bench ``single_slice``,
-   land                           cycles overflowed the write buffer               north FIFO with registered ``axi_rready``;    ``backpressure``
+   land                           cycles overflowed the write buffer                north FIFO with registered ``axi_rready``;    ``backpressure``
                                                                                     beats only against slice credits
 5  Spill rate bound by write      800-cycle write responses with 32        serious  Write responses assumed within 100 cycles;    bench ``workload``,
    latency                        writes in flight throttle the shared              the 800-cycle limit is stated and measured    ``backpressure``
@@ -70,6 +70,35 @@ Second review
    handshakes that neighbours     changes ``enq_ready`` inside the                  flops on the synchronised reset, lowered
    sample                         neighbour's setup window                          before the logic behind them enters reset;
                                                                                     direct gating kept on AXI only
+== ============================== ======================================== ======== ============================================ ==============================
+
+Floorplan and clock review
+--------------------------
+
+The taller slice and the top's clock trunk were reviewed in the same way,
+from the requirements and the plan alone.
+
+== ============================== ======================================== ======== ============================================ ==============================
+#  finding                        failing case                             severity fix                                          covered by
+== ============================== ======================================== ======== ============================================ ==============================
+1  Slice area does not fit the    16,799 um2 of cells plus 6,554 of        minor    The 16,799 um2 of the first count included   run S6 (58.3% placed);
+   outline at 53%                 macros at 53% needs 44,062 um2, the               the macros; the current synthesis gives      ``scripts/check_floorplan.tcl``
+                                  outline is 28,861 um2                             8,325 um2 of cells; Sizing table corrected
+2  Trunk budget breaks the        958 um of trunk at 0.573 ps/um is 549    serious  Not fixed: the trunk is set by the outline   runs T4 and the clock
+   590 ps insertion limit         ps; with 210 ps in the slice the                  and the corner pin. Measured figures are in  insertion check; open in the
+                                  insertion is 797 ps derated                       the plan's clock budget; the miss is open    README and signoff/pending
+3  Skew budget leaves out the     Slice 0 to slice 7: 80 ps nominal plus   moderate The skew check applies both derates to the   clock insertion check
+   early derate                   2 x 5% x 332 ps unshared = 113 ps                 whole tree; stated in the clock budget
+4  Scan pins counted for 20       26 chains need 52 scan pins, plus four   minor    Pin tables corrected (56 a slice, east edge  ``scripts/check_floorplan.tcl``
+   chains                         controls: 56, not 45                              208, west edge 327)                          (pin order), run S6
+5  Worst spine cut is north of    Responses of rows 1 to 3 (318) cross     minor    Cut moved to row 0 in the plan: 1,642 wires, run T4 global route (no
+   row 0, not row 1               with every other bus: 1,642 wires                 70% of 2,333 tracks                          overflow)
+6  Top width does not add up      2 x 149.5 + 64 + 19.5 = 382.5, not       minor    Edge margins of 2 x 5 um listed; ratio       ``floorplan:`` line of the top
+                                  392.9; 39 periods are row plus channel            1:2.13 and the strap period statement        floorplan log
+                                                                                    corrected
+7  Strap period is off the M6     5.2 / 0.064 = 81.25 tracks               minor    None: the straps are wide supply shapes that ``signoff`` grid and routing
+   track grid                                                                       the router treats as obstructions, and the   checks (not yet run on the
+                                                                                    top lands its vias on them by location       routed levels)
 == ============================== ======================================== ======== ============================================ ==============================
 
 Notes

@@ -102,7 +102,8 @@ memory         macro                      use                                org
 ============== ========================== ================================== ===============================
 head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0, row = {queue, place bits 2:1}
                                           and move writes
-tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move reads as the head window
+tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move     as the head window
+                                          reads
 CoDel state A  ``fakeregfile_64x64``      first_above, count, last_count     one word a queue, written only by S2
 CoDel state B  ``fakeregfile_64x64``      drop_next, rec_inv_sqrt            one word a queue, written only by the law
 ring write     ``fakeregfile_64x64``      spill engine                       one word a queue
@@ -267,9 +268,30 @@ skew inside a slice                      50 ps
 skew between slice clock pins            30 ps
 ======================================== ========= ==========
 
+The budget above was set before the outline was known, and it does not hold.
+The trunk to the north pair is about 958 um (196 um along the south band, 418
+um up the spine, 302 um of H branch and 42 um to the slice pin), and a
+repeated clock wire costs 0.33 to 0.40 ps/um at SS, so the trunk alone takes
+about 430 ps nominal. Runs S7 and T4 measured:
+
+======================================== ============================
+segment                                  measured
+======================================== ============================
+top trunk to slice pin, derated          449 to 453 ps (T4, M7 estimate)
+slice pin to registers, nominal          250 to 296 ps, mean 262 (S7)
+skew inside a slice, nominal             46 ps (S7)
+skew between slice clock pins            4.4 ps (T4)
+======================================== ============================
+
+That is about 700 ps of insertion against the limit of 590 ps, which stays
+open (see the README). The skew limit also has to cover the early derate on
+the part of the tree that two registers do not share: between slice 0 and
+slice 7 that part is about 330 ps, which adds 2 x 5% x 330 = 33 ps to the
+nominal skew.
+
 The trunk runs from the southwest corner along the south band to the spine,
 up the spine centre to mid-height, and branches north and south symmetrically
-to the four stations, on M7 and M6 with double width and spacing. Each station
+to the four stations, with a BUFx16f repeater every 100 um or less. Each station
 drives both slices' clock pins. The top's own flip-flops are clocked at the
 slice registers' arrival (pin arrival plus the slice's latency from its timing
 view), so their local trees are padded by about 210 ps, the south band most.
@@ -302,10 +324,11 @@ outline at the first count  149.5 x 193.05 um
 The height follows from the top. Four pair rows and three channels, with the
 bands, must come to about twice the top's width, and a pair row and its
 channel must be a whole number of the 5.2 um supply strap periods (see
-Power). With the slice area of the first count (about 28,900 um2 at 53%),
-193.05 um rows and 9.75 um channels (39 periods) give a top of 1:2.1. The
-width then comes from the synthesised cell area at 53% utilization, so it
-follows the netlist.
+Power). The synthesis with fractional-drive cells gives 8,325 um2 of cells,
+which with the 6,554 um2 of macros needs a core of about 28,100 um2 at 53%.
+Rows of 193.05 um, with 9.75 um channels so that a row and its channel are
+202.8 um or 39 strap periods, then give a top of 1:2.1. The width comes from
+the synthesised cell area at 53% utilization, so it follows the netlist.
 
 Slice pins
 ~~~~~~~~~~
@@ -318,18 +341,18 @@ register and event chain.
 ================================ ======
 group                            pins
 ================================ ======
-clock, reset, test, scan         45
+clock, reset, test, scan         56
 enqueue and credit               104
 time                             32
 dequeue request and response     112
 host read (ar, r, credit)        549
 host write (wr, b)               535
 registers and events             40
-total                            1,417
+total                            1,428
 ================================ ======
 
 Pins use alternate M4 and M6 tracks: 4,021 M4 and 3,016 M6 tracks on 193.05 um
-give about 3,500 places, so the edge is 40% full.
+give about 3,500 places, so the edge is 41% full.
 
 Top
 ~~~
@@ -342,38 +365,40 @@ south band                      15 um
 pair rows                       4 x 193.05 um with 9.75 um channels
 slice columns                   2 x 149.5 um, west R0, east MY
 spine                           64 um with 9.75 um channels each side
-outline                         392.9 x 836.5 um (1:2.1)
+edge margins                    2 x 5 um
+outline                         392.7 x 836.5 um (1:2.13)
 =============================== ===================================================
 
 Slice *k* sits in pair row *k* / 2 (row 0 at the south), in the west column
 when *k* is even. The spine's width is set by its vertical wiring at the worst
-cut, just north of the row 1 station.
+cut, just north of the row 0 station, where the responses of rows 1 to 3
+still run south beside every other bus.
 
 =========================================== =======
 wires crossing the cut                      count
 =========================================== =======
-write merge chain (data, queue, index, slice) 535
+write merge chain (data, qid, index, slice) 535
 read broadcast (data, tag, error, valid)    525
 read-address chain                          32
 enqueue and dequeue request buses           116
-responses of rows 2 and 3                   212
+responses of rows 1 to 3                    318
 time                                        32
 configuration and events                    64
 credits, taken pulses, reset, status        20
-total                                       1,536
+total                                       1,642
 =========================================== =======
 
 M5 and M7 give 1,333 + 1,000 = 2,333 vertical tracks in 64 um, so the cut is
-66% full.
+70% full.
 
 =========== ================================================ ======
 edge        ports                                            pins
 =========== ================================================ ======
 north       AXI                                              1,158
 south       clock, reset, enqueue, dequeue                   229
-west        APB, scan enable, test mode, spine and west      279
+west        APB, scan enable, test mode, spine and west      327
             slice scan chains
-east        east slice scan chains                           160
+east        east slice scan chains                           208
 =========== ================================================ ======
 
 Slice port budgets
@@ -443,7 +468,7 @@ item                 estimate       first count    note
 ==================== ============== ============== ============================
 slice cells          24,000         86,179         7,443 of them buffers
 slice flip-flops     5,000          10,503         4,008 in the queue occupancy
-slice cell area      3,550 um2      16,799 um2     synthesised, before placement
+slice cell area      3,550 um2      10,245 um2     synthesised, before placement (16,799 with macros)
 spine cells          14,000         30,845         8,897 flip-flops
 ``ORT_DEPTH``        32             16             set at the first count
 ==================== ============== ============== ============================

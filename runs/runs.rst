@@ -13,10 +13,10 @@ S1    tqm_slice    68267c5, ORT_DEPTH 32            placement -43.6    -2.9     
 S2    tqm_slice    working tree of 05:15            global    --       --         --     0        --   --             --
                                                     route
 S3    tqm_slice    1ac3e41, ORT_DEPTH 32            placement -86.0    -25.7      --     --       --   86.2k / 88.6k  216.9 x 151.2
-S4    tqm_slice    ff493eb (run on the working     placement +0.27    0          -7.3   --       --   79.8k / 83.9k  213.0 x 151.2
+S4    tqm_slice    ff493eb (run on the working      placement +0.27    0          -7.3   --       --   79.8k / 83.9k  213.0 x 151.2
                    tree before that commit)
-S5    tqm_slice    as S4, flow of 07:30 (fractional placement -3.6     -0.009     --     --       --   75.7k          --
-                   drive cells allowed)
+S5    tqm_slice    as S4, flow of 07:30             placement -3.6     -0.009     --     --       --   75.7k          --
+                   (fractional-drive cells)
 T1    parma_tqm    aa2be27 spine, first netlist     placement n/r      --         --     --       --   30.8k spine    527.9 x 669.9
 T2    parma_tqm    as T1, stations kept apart       placement -234     -1.04      --     --       --   30.9k / 39.6k  527.9 x 669.9
 S6    tqm_slice    ee1b214, 1:2 floorplan 702aa3e   placement -5.2     -0.009     --     --       --   80.2k placed   149.5 x 193.05
