@@ -8,7 +8,12 @@ set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 
 # Decap cells are left out, because they can break spacing to routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage needs fillers of its own implant.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
