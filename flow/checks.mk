@@ -14,7 +14,10 @@ CHECK_TOP_DB   ?= $(BUILD)/parma_tqm/6_final.odb
 # beside it.
 CHECK_LOG = set -o pipefail; mkdir -p $(CHECKS_DIR) && cd $(CHECKS_ROOT) && $(1) 2>&1 | tee $(CHECKS_DIR)/$(2).log
 
-.PHONY: check-four-state check-scan-shift-slice check-scan-shift-top check-slvt-slice check-slvt-top
+SIGNOFF_CHECKS = check-four-state check-scan-shift-slice check-scan-shift-top check-slvt-slice check-slvt-top \
+                 check-flat-timing check-clock-insertion
+
+.PHONY: $(SIGNOFF_CHECKS)
 
 check-four-state:
 	$(call CHECK_LOG,scripts/four_state_reset.sh $(CHECKS_DIR)/four_state,four_state)
@@ -30,3 +33,26 @@ check-slvt-slice:
 
 check-slvt-top:
 	$(call CHECK_LOG,SLVT_DB=$(CHECK_TOP_DB) $(OPENROAD) -no_init -exit -threads $(THREADS) scripts/slvt_share.tcl,slvt_parma_tqm)
+
+# flat timing and clock insertion through both levels
+# Both SPEF files are extracted here from the final databases, so that they
+# match the netlists that the final stage writes.
+FLAT_DIR           := $(BUILD)/flat
+FLAT_TOP_NETLIST   ?= $(BUILD)/parma_tqm/6_final.v
+FLAT_SLICE_NETLIST ?= $(BUILD)/tqm_slice/6_final.v
+FLAT_TOP_SPEF      ?= $(FLAT_DIR)/parma_tqm.spef
+FLAT_SLICE_SPEFS   ?= $(FLAT_DIR)/tqm_slice.spef
+FLAT_ENV = THREADS=$(THREADS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEFS="$(FLAT_SLICE_SPEFS)"
+
+$(FLAT_DIR)/parma_tqm.spef: $(CHECK_TOP_DB)
+	cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@
+
+$(FLAT_DIR)/tqm_slice.spef: $(CHECK_SLICE_DB)
+	cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@
+
+check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEFS)
+	$(call CHECK_LOG,$(FLAT_ENV) scripts/flat_timing.sh timing $(FLAT_DIR),flat_timing)
+
+check-clock-insertion: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEFS)
+	$(call CHECK_LOG,$(FLAT_ENV) scripts/flat_timing.sh clock $(FLAT_DIR),clock_insertion)
