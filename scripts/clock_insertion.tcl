@@ -89,6 +89,16 @@ proc run_insertion {} {
     $pins finish
   }
 
+  # slice clock pins, at the first cell inside each slice
+  set pin_arrivals {}
+  foreach level [lrange $levels 1 end] {
+    set loads [flat::far_loads [get_pins $level/clk]]
+    if {![llength $loads]} {
+      flat::fail "$level/clk drives nothing inside the slice"
+    }
+    dict set pin_arrivals $level [tcl::mathfunc::max {*}[lmap load $loads {latency $load rise 0}]]
+  }
+
   # table per level
   set csv [open $out/clock_insertion.csv w]
   puts $csv "level,sink,kind,latency_ps"
@@ -97,7 +107,7 @@ proc run_insertion {} {
   set latest {}
   puts ""
   puts "Clock insertion of core_clk, mode $mode, corner $corner, late derate applied (ps)"
-  puts [format "  %-20s %-9s %6s %8s %8s %8s" level sinks count min max spread]
+  puts [format "  %-20s %-9s %6s %8s %8s %8s %8s" level sinks count min max spread "clk pin"]
   foreach level $levels {
     foreach {kind source} [list registers $sinks macros $macro_sinks] {
       if {![dict exists $source $level]} continue
@@ -115,7 +125,8 @@ proc run_insertion {} {
       }
       lappend all_sinks {*}$values
       lassign [spread $values] count low high width
-      puts [format "  %-20s %-9s %6d %8.1f %8.1f %8.1f" $level $kind $count $low $high $width]
+      set pin_arrival [expr {$kind eq "registers" && [dict exists $pin_arrivals $level] ? [format %.1f [dict get $pin_arrivals $level]] : ""}]
+      puts [format "  %-20s %-9s %6d %8.1f %8.1f %8.1f %8s" $level $kind $count $low $high $width $pin_arrival]
     }
   }
   close $csv
