@@ -193,10 +193,10 @@ $(TOP_DIR)/4_scan.odb: $(TOP_DIR)/3_pdn.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/scan_swap.tcl,,$(call TOP_STAGE,4_scan,scan_swap.tcl))
 
 $(TOP_DIR)/5_1_global.odb: $(TOP_DIR)/4_scan.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/top_place_pins.tcl $(FLOW_DIR)/scan_stitch.tcl,$(GPL_TIMING_DRIVEN),$(call TOP_STAGE,5_1_global,place_global.tcl))
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_global.tcl $(FLOW_DIR)/top_place_pins.tcl $(FLOW_DIR)/scan_stitch.tcl,$(GPL_TIMING_DRIVEN),$(call TOP_STAGE,5_1_global,place_global.tcl))
 
 $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_detail.tcl,,$(call TOP_STAGE,5_place,place_detail.tcl))
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_detail.tcl,,$(call TOP_STAGE,5_place,place_detail.tcl))
 
 # top clock trunk and tree, routing and fill
 SLICE_LATENCY_PS ?= 240
@@ -205,7 +205,7 @@ $(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_cts.tcl,$(SLICE_LATENCY_PS),$(call TOP_STAGE,6_1_cts,top_cts.tcl))
 
 $(TOP_DIR)/6_2_groute.odb: $(TOP_DIR)/6_1_cts.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call TOP_STAGE,6_2_groute,groute.tcl))
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call TOP_STAGE,6_2_groute,groute.tcl))
 
 $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call TOP_STAGE,6_3_droute,droute.tcl))

@@ -4,8 +4,17 @@ source $::env(FLOW_DIR)/setup.tcl
 set top [[ord::get_db_block] getName]
 read_sdc constraints/$top.sdc
 
+# Ports get a plain buffer each (the default choice is a delay cell), so
+# that no port meets logic directly. The functional mode holds scan_en and
+# test_mode by case analysis, which hides their nets from repair, so the case
+# analysis is lifted until the scan enable (11,097 loads in the slice) has
+# its buffer tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+read_sdc constraints/$top.sdc
+estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
 
 detailed_placement
