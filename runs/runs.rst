@@ -27,6 +27,10 @@ S7    tqm_slice    as S6, flow 29184e9              clock     +2.5     0        
 T3    parma_tqm    ee1b214, 1:2 floorplan 702aa3e   placement -2.0     -0.002     --     --       --   --             392.7 x 836.5
 T4    parma_tqm    as T3, trunk and padded trees    clock     -37.8    -0.228     +10.6  --       --   --             392.7 x 836.5
                                                     tree
+S8    tqm_slice    as S6, flow 333b446              routed,   -108.7   -7.35      -0.2   0        3    86.0k placed   149.5 x 193.05
+                                                    sign-off
+T5    parma_tqm    as T3, slice views after the     global    -8.8     -0.016     -22.1  0        --   --             392.7 x 836.5
+                   slice's tree                     route
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -190,3 +194,54 @@ The insertion through both levels is about 451 + 257 = 708 ps with the slice's
 own tree from its timing view, against the limit of 590 ps. The trunk alone
 is about 900 um to the north pair, and each 100 um repeater stage costs 33 to
 40 ps at SS on the estimate.
+
+S8 and T5: the slice routed and signed off, the top globally routed
+-------------------------------------------------------------------
+
+S8 took S7 through detailed routing (1 h 37 min on 6 threads, 27 GB, one
+router marker left), fill and GDS, and then through a whole sign-off run of the
+slice (``signoff run signoff/tqm_slice.toml``, 28 min on 8 threads). The flow's
+figures at the clock tree were about 110 ps too good: sign-off's extraction
+gives -108.7 ps of setup at SS on 528 endpoints, where the flow's placement
+estimate gave +2.5 ps. The worst path runs from a queue-state register through
+about 25 gates into ``u_state.tail_claim_ptr[2][59]``. TT (+253 ps) and FF
+(+413 ps) meet setup, and hold misses by 0.2 ps on one scan input.
+
+======================== ===================================== =========================
+check                    result                                cause or next step
+======================== ===================================== =========================
+design, bench, coverage  pass (96.8% lines, 93.1% branches)
+size, placement, grid    pass (60.8% utilization)
+macros, equiv, lvs, drc  pass (0 DRC violations)
+gatesim, crossings       pass
+power                    pass, 68.2 mW (54.9 mW in the macros)
+structure                two tag bits constant and two unread   allowed since, with reason
+mutants                  14 of 30, 10 of 20 (slice draw)        better slice-level tests
+rtl                      3,187 of 7,492 registers differ        not found; equiv passes
+routing                  3 M1 spacing markers                   ECO
+ir                       0.96% against 0.5%                     denser M5/M6 straps
+slack                    setup -108.7 ps, hold -0.2 ps          repair on extracted RC
+clocks                   TT slew 98.6 ps on 84 pins (60 ps)     larger leaf buffers
+electrical               ``scan_en`` unbuffered (443 ns slew),  fixed in placement
+                         18 ports without a buffer              (627eaed), not yet routed
+======================== ===================================== =========================
+
+The scan enable was left unbuffered because functional mode holds it by case
+analysis, which hides its net from ``repair_design``. The placement stage now
+lifts the case analysis during repair and puts a BUFx2 at every port. Tried on
+S6's global placement, ``scan_en`` then drives 20 buffers and the placed WNS is
+unchanged at -5.2 ps. That placement has not been routed yet.
+
+The slice's clock insertion at sign-off is 248 ps at SS with the derate, skew
+59 ps and port register skew 19 ps.
+
+T5 took T4 through global routing (no overflow, 22% usage, M3 the fullest at
+37%) and repair on global-route parasitics: setup -8.8 ps and hold -22.1 ps
+left. Its detailed routing needed 33 GB at 6 threads and was stopped three
+times when memory ran out beside other runs, so the top has no routed
+database, GDS or sign-off run yet. The flow's own multi-corner report
+(``flow/report.tcl``) disagreed with sign-off on S8 by 300 ps of setup, so its
+figures after routing are not quoted here.
+
+.. image:: slice_s8_routed.png
+   :width: 300

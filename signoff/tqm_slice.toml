@@ -39,3 +39,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan outputs low"
+
+# read tags
+# The tag ports carry six bits for the largest ORT_DEPTH the plan allows (48).
+# At ORT_DEPTH 16 the top two bits of an outgoing tag are always zero, and the
+# slice never reads them on a returning one.
+[[allow]]
+what = "constant_output"
+names = ["ar_tag[4]", "ar_tag[5]"]
+reason = "read tags use four of their six bits at ORT_DEPTH 16"
+
+[[allow]]
+what = "unread_input"
+names = ["r_tag[4]", "r_tag[5]"]
+reason = "read tags use four of their six bits at ORT_DEPTH 16"
