@@ -9,9 +9,11 @@ read_sdc constraints/$top.sdc
 # SRAM clock pins
 # The tree builder balances macros on a tree of their own and then delays the
 # register tree to match, which cost 125 ps of insertion. The macros' clock
-# pins are taken off before the tree is built and hung on the nearest leaf
-# buffer of the register tree afterwards, so that they are clocked with the
-# registers around them.
+# pins are taken off before the tree is built and clocked afterwards from a
+# buffer of their own beside the nearest leaf buffer of the register tree, fed
+# from the same net, so that they are clocked with the registers around them.
+# Hung on the leaf itself, each macro slowed its leaf's 20 register clock pins
+# to 99 ps of slew at TT against the 60 ps limit (run S8).
 set clock_net [[$block findBTerm clk] getNet]
 set macro_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -47,7 +49,11 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $leaves]} { error "clock: no leaf buffers found after the tree" }
+# one buffer a macro, both clock pins of a register file on it
+set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set macro_nets [dict create]
 foreach iterm $macro_pins {
+  set inst [$iterm getInst]
   lassign [box_center [$iterm getBBox]] x y
   set nearest ""
   set nearest_distance 1e12
@@ -59,9 +65,23 @@ foreach iterm $macro_pins {
       set nearest_distance $distance
     }
   }
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  set key [$inst getName]
+  if {![dict exists $macro_nets $key]} {
+    set index [dict size $macro_nets]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_${index}_clk_regs]
+    set net [odb::dbNet_create $block clknet_macro_${index}_clk_regs]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    # beside the leaf buffer; detailed placement makes it legal
+    $buffer setLocation [[$nearest getBBox] xMin] [[$nearest getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    dict set macro_nets $key $net
+    puts "clock: $key on [$buffer getName], fed like [$nearest getName] [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
+  }
+  $iterm connect [dict get $macro_nets $key]
 }
+global_connect
 
 # The port budgets count from the mean register arrival, which exists only
 # once the tree is built, so the constraints are read again.
