@@ -21,9 +21,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM and register file rails on M4
+# The macros draw most of the slice's current (55 of 68 mW in run S8), and
+# with the core grid's M5 straps alone the static drop at them was 0.96%
+# against 0.5%. Over the macros the M5 straps stand twice as dense.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
