@@ -242,6 +242,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates
+# A gate that hangs low in its station's tree clocks its registers after
+# the station's own: in run T6 the gated trees came out 40 to 90 ps after
+# the target, with no way to pad them earlier, and hold repair then needed
+# over 7,000 buffers. Each gate's clock input is therefore fed from the root
+# of its station's tree, by a buffer of its own, and its tree is padded up
+# to the target like the others.
+set gate_feed_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+set gated_clock_names [lmap net $gated_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set clock_input [$clock_iterm getNet]
+  if {$clock_input eq "NULL"} continue
+  set name [$clock_input getName]
+  if {$name eq [[[$block findBTerm pclk] getNet] getName] || $name in $gated_clock_names} continue
+  set y [lindex [center [$inst getBBox]] 1]
+  set nearest 0
+  for {set row 1} {$row < 4} {incr row} {
+    if {abs($y - [lindex $tap_y $row]) < abs($y - [lindex $tap_y $nearest])} {
+      set nearest $row
+    }
+  }
+  set root [lindex $local_nets $nearest]
+  lassign [center [[[$root getFirstOutput] getInst] getBBox]] root_x root_y
+  $clock_iterm disconnect
+  $clock_iterm connect [add_buffer $gate_feed_buffer $root $root_x $root_y clock_gate_feed]
+  puts "clock: [$inst getName] fed from the root of station $nearest"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # A pad buffer adds about 22 ps at SS. The count is rounded down, so the
 # trees approach the target from below. Station trees come first, because
 # the clock gates hang on them.
@@ -265,6 +298,11 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
+# The port budgets count from the register nearest the mean arrival, chosen
+# when the constraints are read, so they are read again on the padded tree.
+# With the choice made before padding, the AXI inputs were timed against a
+# register 140 ps early and hold repair spent 887 buffers on them (run T6).
+read_sdc constraints/parma_tqm.sdc
 report_clock_skew
 report_clock_latency
 
