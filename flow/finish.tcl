@@ -1,6 +1,6 @@
 # Fill, final database and DEF
 set corners {SS FF}
-set database 6_3_droute.odb
+set database 6_4_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 set top [$block getName]

@@ -88,7 +88,11 @@ $(SLICE_DIR)/6_2_groute.odb: $(SLICE_DIR)/6_1_cts.odb FORCE
 $(SLICE_DIR)/6_3_droute.odb: $(SLICE_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call SLICE_STAGE,6_3_droute,droute.tcl))
 
-$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_3_droute.odb FORCE
+# timing ECO on the extracted routed database
+$(SLICE_DIR)/6_4_eco.odb: $(SLICE_DIR)/6_3_droute.odb FORCE
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl,,$(call SLICE_STAGE,6_4_eco,eco.tcl))
+
+$(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call SLICE_STAGE,6_final,finish.tcl))
 
 # GDS: the stream of the final DEF with the kit's cell layouts
@@ -110,10 +114,11 @@ gds = $${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --templ
 $(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.odb FORCE
 	@$(call stage,$@,$<,,$(call gds,$(SLICE_DIR),tqm_slice,,))
 
-.PHONY: slice-cts slice-groute slice-droute slice-final slice-gds
+.PHONY: slice-cts slice-groute slice-droute slice-eco slice-final slice-gds
 slice-cts: $(SLICE_DIR)/6_1_cts.odb
 slice-groute: $(SLICE_DIR)/6_2_groute.odb
 slice-droute: $(SLICE_DIR)/6_3_droute.odb
+slice-eco: $(SLICE_DIR)/6_4_eco.odb
 slice-final: $(SLICE_DIR)/6_final.odb
 slice-gds: $(SLICE_DIR)/6_final.gds
 
@@ -210,16 +215,20 @@ $(TOP_DIR)/6_2_groute.odb: $(TOP_DIR)/6_1_cts.odb FORCE
 $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call TOP_STAGE,6_3_droute,droute.tcl))
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_3_droute.odb FORCE
+$(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl,,$(call TOP_STAGE,6_4_eco,eco.tcl))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$^,,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
+top-eco: $(TOP_DIR)/6_4_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

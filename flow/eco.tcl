@@ -1,0 +1,97 @@
+# Timing ECO on the routed database
+# The estimate that the earlier stages repair against was about 110 ps
+# optimistic at SS against the extracted slice (run S8), so the last repair
+# runs on parasitics extracted from the routed wires. It only swaps cells
+# for another threshold voltage of the same layout, so every wire stays as
+# routed: a repair that moves or adds cells needs a new detailed route, which
+# on this database reroutes every net (over an hour a slice).
+set corners {SS FF}
+set database 6_3_droute.odb
+source $::env(FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+set top [$block getName]
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+
+# extracted parasitics, read for each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_4_eco.spef
+foreach scene $corners {
+  read_spef -corner $scene $build/6_4_eco.spef
+}
+puts "eco: before repair"
+report_checks -path_delay max -scenes SS -format end -digits 1 -group_path_count 1
+report_checks -path_delay min -scenes FF -format end -digits 1 -group_path_count 1
+report_tns
+
+# what each cell is before repair
+proc outline {master} {
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+
+# repair by threshold voltage only
+# A cell swap marks its nets for the global router, which crashes on a
+# database loaded without a global route (signal 11 in addDirtyNet), so the
+# router is started on it first. Its routes serve nothing else here.
+set top_layer [dict get {tqm_slice M6 parma_tqm M7} $top]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+# Every change must be a swap between masters of the same layout: a cell
+# added, removed or moved, or a pin that moved, would leave a wire open.
+set swapped 0
+set faults 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    puts "eco: FAIL $name was added"
+    incr faults
+    continue
+  }
+  set old [dict get $masters $name]
+  set new [$inst getMaster]
+  if {$old ne $new} {
+    incr swapped
+    if {[outline $old] ne [outline $new]} {
+      puts "eco: FAIL $name changed from [$old getName] to [$new getName], whose pins differ"
+      incr faults
+    }
+  }
+}
+if {[llength [$block getInsts]] != [dict size $masters]} {
+  puts "eco: FAIL [expr {[dict size $masters] - [llength [$block getInsts]]}] cells were removed"
+  incr faults
+}
+if {$faults} {
+  error "eco: $faults changes would need new wires"
+}
+global_route -end_incremental
+
+# The swaps leave the wires as they were, so the extracted parasitics hold.
+foreach scene $corners {
+  read_spef -corner $scene $build/6_4_eco.spef
+}
+puts "eco: $swapped cells swapped to another threshold voltage"
+
+puts "eco: after repair"
+report_checks -path_delay max -scenes SS -format end -digits 1 -group_path_count 1
+report_checks -path_delay min -scenes FF -format end -digits 1 -group_path_count 1
+report_tns
+report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1
+write_db $build/6_4_eco.odb
