@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
 }
 
 # repair by threshold voltage only
+# Hold repair chose the delay cells for their delay at FF, so they keep
+# their threshold voltage.
+set_dont_use {*HB*}
 # A cell swap marks its nets for the global router, which crashes on a
 # database loaded without a global route (signal 11 in addDirtyNet), so the
 # router is started on it first. Its routes serve nothing else here.

@@ -24,8 +24,19 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-global_route -start_incremental
+# On global-route parasitics every hold buffer runs the global router again
+# over the whole die, which for the top's 2,300 hold endpoints had not
+# finished a pass after 40 minutes (run T6). The top repairs hold on the
+# placement estimate, with its clock wires on M5, and the router follows the
+# new cells from the start of that repair.
+if {$top eq "parma_tqm"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+} else {
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+  global_route -start_incremental
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_$top.rpt
 
