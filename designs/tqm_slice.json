@@ -57,7 +57,10 @@
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=codel_short",
+      "+test=refill_short"
     ]
   },
   "spec": "doc/interface.rst",

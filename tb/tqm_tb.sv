@@ -1060,6 +1060,8 @@ module tqm_tb;
       "reorder":      run_reorder();
       "regs":         run_regs();
       "single_slice": run_single_slice();
+      "codel_short":  run_codel_short();
+      "refill_short": run_refill_short();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1529,3 +1529,302 @@
     host.ready_percent = 100;
     check_counters(1);
   endtask
+
+  // Short runs for the slice's sign-off. Each slice s works on its queues 8s to 8s + 7, so
+  // every one of a slice's 64 queue numbers is exercised once over the eight slices, and
+  // the run stays a small fraction of the long run it stands in for.
+
+  function automatic int diagonal_queue(int slice, int j);
+    return (slice << LQID_W) | (8 * slice + j);
+  endfunction
+
+  // a dequeue in exactly cycle at; the plan below never asks for one cycle twice
+  function automatic void deq_exactly(longint at, int qid);
+    if (deq_at.exists(at)) begin
+      report_error($sformatf("bench: two dequeues planned for cycle %0d", at));
+    end
+    deq_at[at] = qid;
+  endfunction
+
+  task automatic wait_planned(longint last, string what);
+    while (enq_at.size() > 0 || deq_at.size() > 0) begin
+      @(posedge clk);
+      if (enq_valid && !enq_ready || deq_req_valid && !deq_req_ready) begin
+        report_error($sformatf("%s: a transfer was not accepted in its cycle", what));
+      end
+      if (cycle > last + 16) begin
+        report_error($sformatf("%s: transfers left unsent", what));
+        enq_at.delete();
+        deq_at.delete();
+      end
+    end
+  endtask
+
+  // CoDel in a few hundred cycles. INTERVAL is set to 2^32 - 2^20, which the register
+  // accepts (Register map): first_above = now + INTERVAL then lies 2^20 cycles behind now,
+  // so the second dequeue above TARGET is already ok_to_drop, and the spacing
+  // (INTERVAL x rec_inv_sqrt) >> 16 lies behind now for rec_inv_sqrt 0xFFFF and ahead of it
+  // (by about 2^31 - 2^19) for the 0x8001 that the Newton step gives at count 2. The first
+  // mark's next drop is therefore due at once, the second mark's never within the run, and
+  // which of the two a mark left shows at the next dequeue. Dequeues of one queue lie at
+  // least 16 cycles apart, except D4, so the law is done when the next one reads its state
+  // and the bench's model (law taken as immediate) holds.
+  //
+  // Each queue holds five entries D1 to D5 and is dequeued at these offsets in a period of
+  // 40 cycles; slice s is shifted by 5s, so no two dequeues meet in a cycle:
+  //   0   D1: above TARGET, sets first_above
+  //   2   D2: ok_to_drop, marked, enters the dropping state with count 1, law without Newton
+  //   18  D3: due, marked, count 2, Newton step; the law before it was this queue's own
+  //   21  D4: three cycles after D3, law still pending: not marked, dropping kept
+  //   39  D5: dropping and not due: not marked
+  //   40  D1 of the slice's next queue, the cycle after D5: its state is its own, not D5's
+  // The slice's eight queues take their turns one after the other, so each queue's D3 and D4
+  // follow its own D2 with no other queue's law between. Then each queue answers empty while
+  // empty everywhere, which clears first_above and dropping, gets two more entries, and
+  // must be marked again on the second of them.
+  localparam logic [31:0] SHORT_INTERVAL = 32'hFFF0_0000;
+  localparam int          SHORT_TARGET   = 16;
+
+  task automatic run_codel_short();
+    longint base;
+    longint last;
+    int     offsets [5] = '{0, 2, 18, 21, 39};
+    int     marks_before [NUM_QUEUES];
+    int     qid;
+    watchdog_cycles = 4000;
+    start_up();
+    configure(SHORT_TARGET, SHORT_INTERVAL, 12, 4096);
+
+    // five entries in every queue, all in the head window
+    for (int k = 0; k < 5; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          offer_enqueues(diagonal_queue(s, j), 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(1000);
+    wait_cycles(SHORT_TARGET + 8);
+
+    // D1 to D5
+    base = cycle + 16;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int d = 0; d < 5; d++) begin
+          deq_exactly(base + 5 * s + 40 * j + offsets[d], diagonal_queue(s, j));
+        end
+      end
+    end
+    last = base + 5 * (NUM_SLICES - 1) + 40 * 7 + 39;
+    wait_planned(last, "codel_short");
+    wait_until_answered(100);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        qid = diagonal_queue(s, j);
+        if (sb.marks_per_queue[qid] != 2) begin
+          report_error($sformatf("codel_short: queue %0d marked %0d times by D1 to D5, expected twice",
+                                 qid, sb.marks_per_queue[qid]));
+        end
+        if (sb.expected[qid].size() != 0) begin
+          report_error($sformatf("codel_short: queue %0d still holds entries", qid));
+        end
+        marks_before[qid] = sb.marks_per_queue[qid];
+      end
+    end
+
+    // empty answers while empty everywhere, two more entries, and the second is marked
+    base = cycle + 8;
+    for (int j = 0; j < 8; j++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        deq_exactly(base + 8 * j + s, diagonal_queue(s, j));
+      end
+    end
+    wait_planned(base + 64, "codel_short empty answers");
+    wait_until_answered(100);
+    wait_cycles(4);
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          offer_enqueues(diagonal_queue(s, j), 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(400);
+    wait_cycles(SHORT_TARGET + 8);
+    base = cycle + 8;
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          deq_exactly(base + 64 * k + 8 * j + s, diagonal_queue(s, j));
+        end
+      end
+    end
+    wait_planned(base + 128, "codel_short second entries");
+    wait_until_answered(100);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 8; j++) begin
+        qid = diagonal_queue(s, j);
+        if (sb.marks_per_queue[qid] != marks_before[qid] + 1) begin
+          report_error($sformatf("codel_short: queue %0d marked %0d times after it emptied, expected once",
+                                 qid, sb.marks_per_queue[qid] - marks_before[qid]));
+        end
+      end
+    end
+    $display("FIGURE codel_short_marks %0d", dut_marks);
+    check_counters(1);
+  endtask
+
+  // Ring traffic in a few thousand cycles. Each slice s fills its queues 8s to 8s + 7,
+  // interleaved, with eight head entries, three ring bursts and three tail entries each, so
+  // neighbouring queues hold tail entries in the same bank at once. Four dequeues of every
+  // queue have its first burst read alone. Then, with the read port held, every queue's
+  // head window is emptied, so that all eight queues of a slice wait to be refilled at
+  // once; once the port opens, each queue has its other two bursts read at once, all
+  // sixteen read tags of a slice are out, and the host returns the younger read of a queue
+  // first. The tail entries then move to the head once the ring runs empty, while other
+  // queues take cut-through enqueues. Two shorter parts follow: random traffic on one
+  // slice, and a queue with a full ring and a full tail that drops its enqueues while other
+  // queues of its slice spill.
+  task automatic run_refill_short();
+    int ring_bursts;
+    int per_queue;
+    int qid;
+    int paired;
+    int full_queue;
+    watchdog_cycles = 10000;
+    ring_bursts = 3;
+    per_queue = WINDOW_SLOTS + ring_bursts * BURST_ENTRIES + 3;
+    start_up();
+    configure(TARGET_RESET, INTERVAL_RESET, 3, 8);
+    host.write_latency = 40;
+    host.write_jitter = 20;
+    host.read_latency = 20;
+
+    for (int k = 0; k < per_queue; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          offer_enqueues(diagonal_queue(s, j), 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(3000);
+    wait_spills(1000);
+    if (host.b_count != NUM_QUEUES / NUM_SLICES * ring_bursts) begin
+      report_error($sformatf("refill_short set-up: %0d bursts spilled, expected %0d", host.b_count,
+                             NUM_QUEUES / NUM_SLICES * ring_bursts));
+    end
+    $display("INFO refill_short: rings filled at cycle %0d", cycle);
+
+    // the first burst of every queue, read alone
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < BURST_ENTRIES; d++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          deq_list.push_back(diagonal_queue(s, j));
+        end
+      end
+    end
+    while (deq_list.size() > 0) begin
+      wait_cycles(16);
+    end
+    wait_until_answered(500);
+    wait_reads_settled(1000);
+    $display("INFO refill_short: first bursts read at cycle %0d", cycle);
+
+    // every head window emptied while the reads wait at the port
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      reordered_by_queue[q] = 0;
+    end
+    host.hold_ar = 1;
+    host.read_latency = 300;
+    host.younger_first = 1;
+    for (int j = 0; j < 8; j++) begin
+      for (int d = 0; d < WINDOW_SLOTS; d++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          deq_list.push_back(diagonal_queue(s, j));
+        end
+      end
+    end
+    while (deq_list.size() > 0) begin
+      wait_cycles(16);
+    end
+    wait_until_answered(500);
+    host.hold_ar = 0;
+    wait_cycles(200);
+    wait_reads_settled(1500);
+    $display("INFO refill_short: pairs read at cycle %0d", cycle);
+    paired = 0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (host.max_reads_outstanding[s] < ORT_DEPTH) begin
+        report_error($sformatf("refill_short: slice %0d had at most %0d reads outstanding, expected %0d",
+                               s, host.max_reads_outstanding[s], ORT_DEPTH));
+      end
+      for (int j = 0; j < 8; j++) begin
+        qid = diagonal_queue(s, j);
+        if (reordered_by_queue[qid] == 0) begin
+          report_error($sformatf("refill_short: queue %0d never had a read overtaken by a younger one", qid));
+        end
+        paired += int'(reordered_by_queue[qid] > 0);
+      end
+    end
+    $display("INFO %0d queues had a read overtaken by a younger read of the same queue", paired);
+
+    // the tail entries, moved, with cut-through enqueues to other queues meanwhile
+    host.read_latency = 20;
+    host.younger_first = 0;
+    for (int k = 0; k < 64; k++) begin
+      enq_item_t item;
+      item.qid = ((k % NUM_SLICES) << LQID_W) | ((8 * (k % NUM_SLICES) + 8 + k / NUM_SLICES) % SLICE_QUEUES);
+      item.desc = make_descriptor(item.qid);
+      enq_list.push_back(item);
+    end
+    deq_mode = DEQ_DRAIN;
+    wait_enqueues_taken(500);
+    drain(4000);
+    $display("INFO refill_short: drained at cycle %0d", cycle);
+
+    // random traffic on one slice, as in single_slice: cut-through enqueues, moves and
+    // refills of four backlogged queues meet in the head window's write buffer
+    host.read_latency = 30;
+    host.read_jitter = 30;
+    host.write_jitter = 50;
+    set_backlog('{(3 << LQID_W) | 2, (3 << LQID_W) | 21, (3 << LQID_W) | 44, (3 << LQID_W) | 63});
+    backlog_one_in = 8;
+    enq_slice = 3;
+    deq_slice = 3;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(200);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      pick_exclude[q] = 0;
+    end
+    deq_mode = DEQ_PICK;
+    wait_cycles(600);
+    set_backlog('{});
+    enq_slice = -1;
+    deq_slice = -1;
+    drain(3000);
+    $display("INFO refill_short: one slice drained at cycle %0d", cycle);
+
+    // A queue of slice 6 with a full ring and a full tail drops its enqueues, while the
+    // spills of four other queues of the slice free their tail places in between: a place
+    // that another queue frees must not let the full queue's enqueue into its tail.
+    full_queue = (6 << LQID_W) | 9;
+    offer_enqueues(full_queue, WINDOW_SLOTS + 8 * BURST_ENTRIES, 1);
+    wait_enqueues_taken(500);
+    wait_spills(1000);
+    offer_enqueues(full_queue, WINDOW_SLOTS, 1);
+    for (int k = 0; k < 4; k++) begin
+      offer_enqueues((6 << LQID_W) | (20 + k), WINDOW_SLOTS, 1);
+    end
+    for (int e = 0; e < BURST_ENTRIES; e++) begin
+      for (int k = 0; k < 4; k++) begin
+        offer_enqueues((6 << LQID_W) | (20 + k), 1, 1);
+        offer_enqueues(full_queue, 1, 1);
+      end
+    end
+    offer_enqueues(full_queue, 24, 1);
+    wait_enqueues_taken(500);
+    sb.expect_tail_drops(full_queue, 4 * BURST_ENTRIES + 24);
+    wait_spills(1000);
+    drain(2000);
+    check_counters(1);
+  endtask
