@@ -43,9 +43,14 @@ foreach inst [$block getInsts] {
 }
 
 # repair by threshold voltage only
-# Hold repair chose the delay cells for their delay at FF, so they keep
-# their threshold voltage.
-set_dont_use {*HB*}
+# Hold repair chose the delay cells for their delay at FF, so they stay as
+# they are. With only their faster versions barred, the swap took HB4 cells
+# for BUFx4 (T6).
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 # A cell swap marks its nets for the global router, which crashes on a
 # database loaded without a global route (signal 11 in addDirtyNet), so the
 # router is started on it first. Its routes serve nothing else here.
