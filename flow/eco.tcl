@@ -1,10 +1,12 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, first session: finds the swaps
 # The estimate that the earlier stages repair against was about 110 ps
 # optimistic at SS against the extracted slice (run S8), so the last repair
 # runs on parasitics extracted from the routed wires. It only swaps cells
-# for another threshold voltage of the same layout, so every wire stays as
+# for another threshold voltage of the same layout, so every wire can stay as
 # routed: a repair that moves or adds cells needs a new detailed route, which
-# on this database reroutes every net (over an hour a slice).
+# on this database reroutes every net (over an hour a slice). Repair removes
+# the wires of the nets it touches, so this session only writes the swaps,
+# and eco_apply.tcl makes them on the routed database.
 set corners {SS FF}
 set database 6_3_droute.odb
 source $::env(FLOW_DIR)/setup.tcl
@@ -89,17 +91,17 @@ if {[llength [$block getInsts]] != [dict size $masters]} {
 if {$faults} {
   error "eco: $faults changes would need new wires"
 }
-global_route -end_incremental
 
-# The swaps leave the wires as they were, so the extracted parasitics hold.
-foreach scene $corners {
-  read_spef -corner $scene $build/6_4_eco.spef
+# swaps for the second session
+set swaps [open $build/6_4_eco.swaps w]
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {$old ne [$inst getMaster]} {
+    puts $swaps "[$inst getName] [[$inst getMaster] getName]"
+  }
 }
-puts "eco: $swapped cells swapped to another threshold voltage"
-
-puts "eco: after repair"
+close $swaps
+puts "eco: $swapped cells to swap to another threshold voltage"
+puts "eco: after repair, on the repair's own parasitics"
 report_checks -path_delay max -scenes SS -format end -digits 1 -group_path_count 1
-report_checks -path_delay min -scenes FF -format end -digits 1 -group_path_count 1
 report_tns
-report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1
-write_db $build/6_4_eco.odb

@@ -90,7 +90,7 @@ $(SLICE_DIR)/6_3_droute.odb: $(SLICE_DIR)/6_2_groute.odb FORCE
 
 # timing ECO on the extracted routed database
 $(SLICE_DIR)/6_4_eco.odb: $(SLICE_DIR)/6_3_droute.odb FORCE
-	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl,,$(call SLICE_STAGE,6_4_eco,eco.tcl))
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call SLICE_STAGE,6_4_eco,eco.tcl) && $(call SLICE_STAGE,6_4_eco_apply,eco_apply.tcl))
 
 $(SLICE_DIR)/6_final.odb: $(SLICE_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call SLICE_STAGE,6_final,finish.tcl))
@@ -216,7 +216,7 @@ $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call TOP_STAGE,6_3_droute,droute.tcl))
 
 $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
-	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl,,$(call TOP_STAGE,6_4_eco,eco.tcl))
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call TOP_STAGE,6_4_eco,eco.tcl) && $(call TOP_STAGE,6_4_eco_apply,eco_apply.tcl))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))

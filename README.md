@@ -65,10 +65,13 @@ and, for `make model`, rumur (Debian package `rumur`).
 | `make bench`, `make coverage` | the testbench's twelve runs, and coverage, through `signoff` |
 | `make model` | the two Murphi models and the reference model's checks (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
-| `make slice-gds`, `make top-gds` | the flow through clock tree, routing, fill and GDS |
+| `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
+| `make slice-eco`, `make top-eco` | the timing ECO on the routed database: parasitics extracted from the wires, setup repaired by threshold-voltage swaps that keep every wire |
 | `make slice-views` | the slice's abstract, timing views at SS, TT and FF (one session each), netlist and SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks (`SIGNOFF_CHECKS` in `flow/checks.mk`) |
 | `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases |
 
-A build needs about 30 GB of memory for the slice's detailed routing and more
-for the top's, so runs beside it must be small.
+A build needs about 28 GB of memory for the slice's detailed routing and 40 GB
+for the top's (runs S9 and T6), so nothing large may run beside them. Detailed
+routing repeats exactly only at the same thread count; the runs in `runs/`
+name theirs.
