@@ -295,6 +295,14 @@ to the four stations, with a BUFx16f repeater every 100 um or less. Each station
 drives both slices' clock pins. The top's own flip-flops are clocked at the
 slice registers' arrival (pin arrival plus the slice's latency from its timing
 view), so their local trees are padded by about 210 ps, the south band most.
+Each clock gate of the spine is fed from the root of its station's tree by a
+buffer of its own and padded to the same target, because a gate that hangs low
+in a station's tree clocks its registers 40 to 90 ps late.
+
+Inside a slice, each SRAM and register file is clocked by a buffer of its own,
+fed from the same net as the nearest leaf buffer of the register tree. The
+macros are then clocked with the registers around them, and no leaf carries
+a macro's clock pin on top of its 20 flip-flops.
 
 Floorplan
 ---------
@@ -435,11 +443,12 @@ Power
 -----
 
 Slice signals use M2 to M6 and the top's use M2 to M7. The slice grid has M1
-and M2 rails and M5 and M6 straps. Its supply pins are its M6 straps, on a
-pitch that lies under the top's M8 straps in both orientations, so the top
-joins them with stacked vias. The top grid is M8 and M9, fed from the chip's
-bumps 50 um apart per rail, each modelled as source points along the M9 straps
-under a 16 um pad.
+and M2 rails and M5 and M6 straps, with the M5 straps twice as dense over the
+macros (2.7 um pitch), which draw most of a slice's current. Its supply pins
+are its M6 straps, on a pitch that lies under the top's M8 straps in both
+orientations, so the top joins them with stacked vias. The top grid is M8
+and M9, fed from the chip's bumps 50 um apart per rail, each modelled as
+source points along the M9 straps under a 16 um pad.
 
 Macro power is 5 mW per 256x128 and 2 mW per 64x64, 28 mW a slice, so the
 slice rows run at about 1.7 W/mm2 with the logic. The 3% static IR budget per
@@ -490,6 +499,28 @@ about 217 x 151.2 um and the top to about 528 x 670 um (1:1.27), which is not
 the 1:2 rectangle of the floorplan. The slice was therefore made taller, with
 its SRAMs stacked two high (see Floorplan), and the top is now about
 393 x 837 um. See the README for the outlines of the latest run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ee1b214, the last change to rtl/. Sign-off has
+run on both levels and flat timing has run on the routed data (see the README
+for the runs). From here an RTL change needs a reason from a report, a review
+or a failing test, and its commit message names it.
+
+====================== ==========================================
+item                   value at freeze
+====================== ==========================================
+``ORT_DEPTH``          16
+slice logic cells      70,968 (75,706 synthesised, 11,096 flip-flops)
+spine cells            30,845 synthesised
+slice outline          149.472 x 193.05 um (53% at the first count)
+top outline            392.7 x 836.5 um
+====================== ==========================================
+
+The slice's width comes from its synthesised cell area at 53% utilization and
+its height from the top's 1:2 outline (see Floorplan). Repair, the clock tree
+and the scan flip-flops bring the routed slice to about 61%.
 
 Verification
 ------------

@@ -31,6 +31,10 @@ S8    tqm_slice    as S6, flow 333b446              routed,   -108.7   -7.35    
                                                     sign-off
 T5    parma_tqm    as T3, slice views after the     global    -8.8     -0.016     -22.1  0        --   --             392.7 x 836.5
                    slice's tree                     route
+S9    tqm_slice    ee1b214, flow 2c7ecf5 and the    routed,   +5.2     0          -1.4   0        1    87.7k placed   149.5 x 193.05
+                   ECO's last commit                ECO
+T6    parma_tqm    ee1b214, as S9, slice views of   routed,   -31.1    -4.81      -24.1  0        0    --             392.7 x 836.5
+                   S8's final database              sign-off
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -244,4 +248,126 @@ database, GDS or sign-off run yet. The flow's own multi-corner report
 figures after routing are not quoted here.
 
 .. image:: slice_s8_routed.png
+   :width: 300
+
+S9: the slice with its own macro clock buffers, denser macro straps and the ECO
+-------------------------------------------------------------------------------
+
+S9 rebuilt the slice from the power grid with four changes: a BUFx2 at every
+port and a buffer tree on ``scan_en`` (placement), a clock buffer of its own
+for each SRAM and register file, M5 straps at 2.7 um over the macros, and the
+threshold-voltage ECO on the routed database. Detailed routing took 1 h 10 min
+on 7 threads (27.6 GB) and left one M1 spacing marker, between the same two
+nets as in S8 (``_057912_`` and ``_057916_``).
+
+The routed estimate was again optimistic. Global route ended at -54.0 ps, and
+the wires extracted by the ECO stage gave -90.7 ps at SS on 424 endpoints,
+through the same queue-state path as S8. Swapping 201 cells to a faster
+threshold voltage, with every wire kept, met setup:
+
+=========================== ================== ==================
+figure, SS unless named     before the ECO     after the ECO
+=========================== ================== ==================
+setup WNS                   -90.7 ps           +5.2 ps
+setup TNS                   -5.10 ns           0
+hold WNS at FF              -0.8 ps            -0.8 ps
+cells swapped               --                 201
+=========================== ================== ==================
+
+The hold miss is an SRAM write-data pin (``u_head.g_bank[1]``, ``wd_in[71]``),
+which the fakeram view asks to hold about 50 ps. The SLVT share is 21.8% and
+the scan shift check passes on the final database (26 chains, at most 427
+flip-flops).
+
+The ECO first ran in one session. Its repair removed the wires of the 616
+nets on swapped cells, which sign-off's LVS found as opens, and writing the
+database after extraction lost the router's patch wires, which gave about
+11,000 spacing markers. The stage now finds the swaps in one session and makes
+them in a second, checks that every routed net keeps its wires (it stopped
+S9 at 616 lost nets and T6 at 736 before the split), and writes the database
+before extracting.
+
+Sign-off of S9 (``signoff run signoff/tqm_slice.toml``, 4 to 6 threads) did not
+finish: the first run was stopped when its routing results showed the lost
+patches, and the second was stopped when memory ran short beside the top's
+run. The checks that finished on the final database:
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+design, size, structure  pass
+placement, grid, macros  pass
+equiv, crossings, lvs    pass (second run; the first run's LVS missed 18 M2 wires
+                         of the database in the GDS)
+bench, gatesim           pass (four slice runs)
+coverage, corners        pass
+parasitics, power        pass
+slack                    setup met at SS, TT and FF; hold -1.4 ps at FF from
+                         ``scan_in[0]``, 2 endpoints
+electrical               a TIELO cell drives 123 loads (5.0 ns slew); 99 more
+                         pins over 0.32 ns at SS, by up to 65 ps
+not run                  mutants (measured alone: 27 of 30, 18 of 20), rtl, ir,
+                         clocks, drc, routing, sdc, constrained, exceptions
+======================== ========================================================
+
+.. image:: slice_s9_routed.png
+   :width: 300
+
+T6: the top routed on S8's slice views
+--------------------------------------
+
+T6 took the top from its floorplan to GDS on the views written from S8's
+final database (one session a corner), so its slice views are those of the
+flow of commit 333b446, not S9's. Three changes to the top's clock came from
+the first tries: the spine's clock gates are fed from their station's root,
+the constraints are read again after padding, and hold repair at global route
+runs on the placement estimate (on global-route parasitics each buffer ran the
+router over the whole die, and the repair had not finished a pass after 40
+minutes). Barring the HB delay cells at the top was tried and dropped: the AXI
+inputs then needed over 7,000 plain buffers.
+
+Detailed routing took 1 h 16 min on 6 threads with a peak of 40 GB and ended
+with no violations after five passes. The ECO swapped 362 cells:
+
+=========================== ================== ==================
+figure, SS unless named     before the ECO     after the ECO
+=========================== ================== ==================
+setup WNS                   -134.4 ps          -5.4 ps
+setup TNS                   -1.07 ns           -14 ps
+hold WNS at FF              -24.1 ps           -24.1 ps
+=========================== ================== ==================
+
+The setup misses left are AXI read data into the north band, behind three
+HB4 hold cells each. Sign-off (``signoff run signoff/parma_tqm.toml``, 8
+threads) reads them as -31.1 ps on 372 endpoints, since it chooses its own
+reference register for the port budgets:
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+size, design, equiv      pass (slice cells not counted)
+structure                pass, with the aligned burst address bits, the ignored
+                         APB address bits and bit 0 of the AXI responses allowed
+bench, coverage, mutants pass
+placement, rtl, lvs      pass
+grid, macros, corners    pass
+parasitics, power, ir    pass
+constrained, sdc         pass
+gatesim                  fails: an assertion of ``tqm_head_window`` fires in the
+                         first cycle from random starts, before the slice's
+                         reset has acted
+crossings                94 crossings of the APB bridge and of constant slice
+                         outputs have no entry, and scan chain 19 ends on the
+                         core reset synchroniser's first stage
+slack                    setup -31.1 ps at SS (372 endpoints), hold -24.1 ps at
+                         FF (280 endpoints, slice write data into the stations)
+clocks                   port register skew 68.1 ps on one register (62.5 ps),
+                         clock pin slew 106.6 ps at TT on 6 pins (60 ps)
+electrical               2,290 pins over 0.32 ns at SS, the worst 11.2 ns in
+                         station 0; 21 outputs over 23 fF
+======================== ======================================================== Those inputs need hold delay because their registers are
+clocked later than the register that the port budgets count from, and an
+HB4 costs about three times at SS what it gives at FF.
+
+.. image:: top_t6_routed.png
    :width: 300

@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed slice, run S8](runs/slice_s8_routed.png)
+![Routed top, run T6](runs/top_t6_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -15,12 +15,18 @@ reviews are in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. The slice (`tqm_slice`) is routed, has a GDS
-and has had a whole `signoff` run (S8, flow of commit 333b446), which fails on
-setup at SS, static IR drop, clock slew, the slice-level mutant draw, the RTL
-comparison and an unbuffered scan enable. The top (`parma_tqm`) is placed, has
-its clock trunk and is globally routed (T5), but has no routed database, GDS
-or sign-off run. The RTL is not frozen.
+The design is **not signed off**. Both levels are routed and have a GDS, and
+the RTL is frozen at ee1b214 (see the plan's RTL freeze section). The slice
+(`tqm_slice`, run S9, flow of commit 2c7ecf5 with the ECO of the last flow
+commit) meets setup at every corner after the threshold-voltage ECO and misses
+hold by 1.4 ps on a scan input; its whole sign-off run was stopped twice when
+memory ran out beside the top's, so its IR drop and clock slew are not yet
+measured on S9. The top (`parma_tqm`, run T6) was built on the views of the
+earlier routed slice S8, has had a whole sign-off run, and misses setup by
+31.1 ps on AXI read data and hold by 24.1 ps at FF. Flat timing and the clock
+insertion check have not run on the routed data. `make signoff` has not yet
+run from a clean checkout at both levels in one go: the stages of S9 and T6
+were built by the committed scripts in the working checkout.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -30,21 +36,20 @@ or sign-off run. The RTL is not frozen.
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, 3911d2f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, 3911d2f |
 | mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 18 of 20 | CI, 3911d2f |
-| mutants caught, slice draw | 85% / 70% | 14 of 30 / 10 of 20 (fails) | S8 |
-| line and branch coverage | 90% / 90% | top 100% / 99.1%, slice 96.8% / 93.1% | CI, 33d0c90; S8 |
-| slice placed WNS at SS | about -60 ps | -5.2 ps | S6, 702aa3e |
-| top placed WNS at SS | about -60 ps | -2.0 ps | T3, 702aa3e |
-| slice setup and hold, routed, SS and FF | 0 | setup -108.7 ps at SS (TT +253, FF +413), hold -0.2 ps at FF | S8 sign-off |
-| top setup and hold | 0 | after global route: setup -8.8 ps, hold -22.1 ps (flow estimate) | T5 |
-| slice outline, utilization | 53% at start | 149.5 x 193.05 um, 60.8% routed | S8 |
-| top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T3 |
-| slice logic cells | 72,000 at most | 70,968 | S8 |
-| spine synthesised cells | 28,000 planned | 30,845 | T2, aa2be27 |
-| SLVT share | 28% | slice 22.5%, top 21.5% (placed) | S6, T3 |
+| mutants caught, slice draw | 85% / 70% | 27 of 30 / 18 of 20 | `--only mutants`, 134e544 |
+| line and branch coverage | 90% / 90% | top 100% / 99.1%, slice 99.6% / 98.0% | CI; 134e544 |
+| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.2 ps at SS in the flow's extraction) | S9 sign-off |
+| slice hold, routed | 0 | -1.4 ps at FF, scan input, 2 endpoints | S9 sign-off |
+| top setup and hold, routed | 0 | setup -31.1 ps at SS (372 endpoints), hold -24.1 ps at FF (280) | T6 sign-off |
+| slice outline, utilization | 53% at start | 149.5 x 193.05 um, about 61% routed | S8, S9 |
+| top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T6 |
+| slice logic cells | 72,000 at most | 70,968 | S8, S9 (one netlist) |
+| SLVT share | 28% | slice 21.8%, top 19.9% (final) | S9, T6 |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S9, T6 |
 | slice clock, SS | plan 210 ps, 50 ps skew | 248 ps derated, 59 ps skew | S8 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails) | clock insertion check, ca9bd45 |
+| clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
 | flat setup and hold | 0 | not run on routed data | |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.96% (fails), top not run | S8 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.96% (S8, fails); S9 and top: see `signoff/pending` | S8 |
 | slice power, workload | | 68.2 mW | S8 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
