@@ -57,6 +57,10 @@ if {$lost} {
   error "eco: $lost nets lost their wires"
 }
 
+# Extraction drops the router's patch wires, so the database is written
+# first (thousands of spacing markers in a try on S9).
+write_db $build/6_4_eco.odb
+
 # timing on the wires as they stand
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_4_eco.spef
@@ -68,4 +72,3 @@ report_checks -path_delay max -scenes SS -format end -digits 1 -group_path_count
 report_checks -path_delay min -scenes FF -format end -digits 1 -group_path_count 1
 report_tns
 report_checks -path_delay max -scenes SS -group_path_count 3 -fields {slew cap fanout} -digits 1
-write_db $build/6_4_eco.odb
