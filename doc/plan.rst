@@ -504,8 +504,9 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ee1b214, the last change to rtl/. Sign-off has
-run on both levels and flat timing has run on the routed data (see the README
-for the runs). From here an RTL change needs a reason from a report, a review
+run on both levels (a whole slice run, and a top run that stopped before its
+routing and DRC checks), and flat timing has run on the routed data at SS (see
+the README for the runs and their misses). From here an RTL change needs a reason from a report, a review
 or a failing test, and its commit message names it.
 
 ====================== ==========================================

@@ -340,7 +340,9 @@ hold WNS at FF              -24.1 ps           -24.1 ps
 The setup misses left are AXI read data into the north band, behind three
 HB4 hold cells each. Sign-off (``signoff run signoff/parma_tqm.toml``, 8
 threads) reads them as -31.1 ps on 372 endpoints, since it chooses its own
-reference register for the port budgets:
+reference register for the port budgets. The run was stopped by the kernel
+after 75 minutes, when flat timing was started beside it, so routing and DRC
+were not read and it wrote no report:
 
 ======================== ========================================================
 check                    result
@@ -365,7 +367,15 @@ clocks                   port register skew 68.1 ps on one register (62.5 ps),
                          clock pin slew 106.6 ps at TT on 6 pins (60 ps)
 electrical               2,290 pins over 0.32 ns at SS, the worst 11.2 ns in
                          station 0; 21 outputs over 23 fF
-======================== ======================================================== Those inputs need hold delay because their registers are
+routing, drc             not read
+======================== ========================================================
+
+Flat timing (``make check-flat-timing`` with ``FLAT_CRPR=0``, both netlists
+and both SPEF files, one slice SPEF for all eight copies) gave func setup
+-187.7 ps and hold -88.8 ps at SS and shift hold -69.3 ps at SS. Without CRPR
+the common part of the clock trees is counted twice, so these are pessimistic.
+The FF sessions stopped at their 24 GB memory limit, and a session with CRPR
+had needed 22 GB before the kernel stopped it beside a sign-off run. Those inputs need hold delay because their registers are
 clocked later than the register that the port budgets count from, and an
 HB4 costs about three times at SS what it gives at FF.
 

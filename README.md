@@ -22,9 +22,12 @@ commit) meets setup at every corner after the threshold-voltage ECO and misses
 hold by 1.4 ps on a scan input; its whole sign-off run was stopped twice when
 memory ran out beside the top's, so its IR drop and clock slew are not yet
 measured on S9. The top (`parma_tqm`, run T6) was built on the views of the
-earlier routed slice S8, has had a whole sign-off run, and misses setup by
-31.1 ps on AXI read data and hold by 24.1 ps at FF. Flat timing and the clock
-insertion check have not run on the routed data. `make signoff` has not yet
+earlier routed slice S8. Its sign-off run covered every check but routing and
+DRC before the kernel stopped it for memory, and it misses setup by 31.1 ps on
+AXI read data and hold by 24.1 ps at FF. Flat timing on the routed data ran at
+SS only, without CRPR (func setup -187.7 ps, hold -88.8 ps); its FF sessions
+ran out of their 24 GB. The clock insertion check has not run on the routed
+data. `make signoff` has not yet
 run from a clean checkout at both levels in one go: the stages of S9 and T6
 were built by the committed scripts in the working checkout.
 
@@ -41,6 +44,7 @@ were built by the committed scripts in the working checkout.
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.2 ps at SS in the flow's extraction) | S9 sign-off |
 | slice hold, routed | 0 | -1.4 ps at FF, scan input, 2 endpoints | S9 sign-off |
 | top setup and hold, routed | 0 | setup -31.1 ps at SS (372 endpoints), hold -24.1 ps at FF (280) | T6 sign-off |
+| top routing and DRC | 0 | not read: the sign-off run was stopped before them | T6 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, about 61% routed | S8, S9 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T6 |
 | slice logic cells | 72,000 at most | 70,968 | S8, S9 (one netlist) |
@@ -48,8 +52,8 @@ were built by the committed scripts in the working checkout.
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S9, T6 |
 | slice clock, SS | plan 210 ps, 50 ps skew | 248 ps derated, 59 ps skew | S8 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
-| flat setup and hold | 0 | not run on routed data | |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.96% (S8, fails); S9 and top: see `signoff/pending` | S8 |
+| flat setup and hold | 0 | func SS setup -187.7 ps, hold -88.8 ps; shift SS hold -69.3 ps; no CRPR; FF not run (out of memory) | flat timing check, T6 with S8 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.96% (S8, fails), S9 not measured; top passes | S8, T6 sign-off |
 | slice power, workload | | 68.2 mW | S8 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
