@@ -27,13 +27,14 @@ done
 # Icarus 13 rejects tqm_queue_state.sv (a function port that is an unpacked
 # array of structs, and member writes into that array), so that module is
 # taken from its Yosys elaboration of the same file. Every other module is
-# compiled from its source.
+# compiled from its source. The reader defines SYNTHESIS, which would leave
+# out the module's simulation-only checks, so it is undefined here.
 queue_state=rtl/slice/tqm_queue_state.sv
 sources=""
 for file in $files; do
   [ "$file" = "$queue_state" ] || sources="$sources $file"
 done
-yosys -q -l "$out/queue_state.log" -p "read_slang --top tqm_queue_state rtl/tqm_pkg.sv rtl/slice/tqm_round_robin.sv $queue_state;
+yosys -q -l "$out/queue_state.log" -p "read_slang -U SYNTHESIS --top tqm_queue_state rtl/tqm_pkg.sv rtl/slice/tqm_round_robin.sv $queue_state;
   proc; flatten; hierarchy -top tqm_queue_state; opt_clean; write_verilog -noattr $out/queue_state.v" \
   > /dev/null 2>&1 || fail "yosys elaboration of $queue_state, see $out/queue_state.log"
 echo "four_state_reset: tqm_queue_state simulated from its Yosys elaboration"

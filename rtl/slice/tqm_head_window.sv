@@ -358,8 +358,19 @@ module tqm_head_window
 
   assign second_beat_busy = (rb_valid[1] != '0) || (r_valid_q && landed_beat) || (return_valid && marked_beat);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(r_valid && land_target && second_beat_busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !cut_valid || (cut_insert != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !move_land_valid || (land_insert != '0));
+  // From a random power-up state the synchronised reset can read high before
+  // it has acted, so the checks below wait for the first reset. They are for
+  // simulation only.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(r_valid && land_target && second_beat_busy));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !cut_valid || (cut_insert != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !move_land_valid || (land_insert != '0));
+`endif
 
 endmodule

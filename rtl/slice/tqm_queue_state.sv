@@ -520,9 +520,20 @@ module tqm_queue_state
     end
   end
 
+  // From a random power-up state the synchronised reset can read high before
+  // it has acted, so the checks below wait for the first reset. They are for
+  // simulation only.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // one head allocation and one tail claim per queue and cycle
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     ((cut_select & move_select) == '0) && ((cut_select & reserve_select) == '0) && ((move_select & reserve_select) == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) (claim_select & move_select) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (claim_select & move_select) == '0);
+`endif
 
 endmodule
