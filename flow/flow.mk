@@ -204,7 +204,11 @@ $(TOP_DIR)/5_place.odb: $(TOP_DIR)/5_1_global.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/place_detail.tcl,,$(call TOP_STAGE,5_place,place_detail.tcl))
 
 # top clock trunk and tree, routing and fill
-SLICE_LATENCY_PS ?= 240
+# The slice registers' clock latency at SS, midway between the early and
+# late derates: S9's routed slice reads a mean of 268.4 ps late (251.7 to
+# 283.6 ps over its 11,096 register clock pins), so 256 ps. S8's tree gave
+# 240 ps.
+SLICE_LATENCY_PS ?= 256
 export SLICE_LATENCY_PS
 $(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_cts.tcl,$(SLICE_LATENCY_PS),$(call TOP_STAGE,6_1_cts,top_cts.tcl))

@@ -134,9 +134,21 @@ foreach domain $domains count $chain_counts {
       set members [lreverse $members]
     }
 
-    # A chain never ends on a synchroniser's first stage.
-    if {[string match *first_stage* [[lindex $members end] getName]] && [llength $members] > 1} {
-      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    # A chain never ends on a synchroniser's first stage. The last flop that
+    # is none moves to the end; swapping only the last two left chain 19 of
+    # the top on a first stage, where two synchronisers stood last (run T6).
+    if {[string match *first_stage* [[lindex $members end] getName]]} {
+      set last_other -1
+      for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *first_stage* [[lindex $members $index] getName]]} {
+          set last_other $index
+          break
+        }
+      }
+      if {$last_other < 0} {
+        error "scan: chain [$port_in getName] holds only synchroniser first stages"
+      }
+      set members [concat [lreplace $members $last_other $last_other] [list [lindex $members $last_other]]]
     }
 
     set previous [net_of_port $port_in]

@@ -18,10 +18,10 @@ set pad_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
 set slice_master [$db findMaster tqm_slice]
 set dbu 1000
 
-# The slice's registers see their clock this long after its clock pin, at
-# SS (the slice's tree report, mean register latency). The spine's own
-# flip-flops are clocked that much after the slice pins.
-set slice_latency [expr {[info exists ::env(SLICE_LATENCY_PS)] ? $::env(SLICE_LATENCY_PS) : 240}]
+# The slice's registers see their clock SLICE_LATENCY_PS after its clock
+# pin, at SS (the routed slice's mean register latency, set in flow.mk). The
+# spine's own flip-flops are clocked that much after the slice pins.
+set slice_latency $::env(SLICE_LATENCY_PS)
 
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -246,9 +246,13 @@ foreach inst [$block getInsts] {
 # A gate that hangs low in its station's tree clocks its registers after
 # the station's own: in run T6 the gated trees came out 40 to 90 ps after
 # the target, with no way to pad them earlier, and hold repair then needed
-# over 7,000 buffers. Each gate's clock input is therefore fed from the root
-# of its station's tree, by a buffer of its own, and its tree is padded up
-# to the target like the others.
+# over 7,000 buffers. Each gate's clock input is therefore fed by a buffer
+# of its own, and its tree is padded up to the target like the others. Fed
+# from the root of the station's tree, behind its pad buffer, the large
+# gated trees (the north band's and the stations' write stages, over 500
+# flip-flops each) still came out 20 to 70 ps after the target (run T6), and
+# the AXI read data then took hold buffers that broke setup at SS. The feed
+# now comes from the tap itself, a pad buffer earlier.
 set gate_feed_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set gated_clock_names [lmap net $gated_nets {$net getName}]
 foreach inst [$block getInsts] {
@@ -265,11 +269,11 @@ foreach inst [$block getInsts] {
       set nearest $row
     }
   }
-  set root [lindex $local_nets $nearest]
+  set root [lindex $tap_nets $nearest]
   lassign [center [[[$root getFirstOutput] getInst] getBBox]] root_x root_y
   $clock_iterm disconnect
   $clock_iterm connect [add_buffer $gate_feed_buffer $root $root_x $root_y clock_gate_feed]
-  puts "clock: [$inst getName] fed from the root of station $nearest"
+  puts "clock: [$inst getName] fed from the tap of station $nearest"
 }
 global_connect
 detailed_placement

@@ -79,6 +79,26 @@ from = ["presetn"]
 modes = ["func"]
 reason = "APB reset, asynchronous input with its own synchroniser in the APB bridge"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb_bridge.request", "u_spine.u_registers.acknowledge"]
+reason = "APB access handshake: the bridge's request level and the register block's acknowledge level, each through a two-stage synchroniser in the other clock's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb_bridge.request_write", "u_spine.u_apb_bridge.request_address", "u_spine.u_apb_bridge.request_wdata"]
+reason = "the bridge holds direction, address and write data from before it raises the request until the acknowledge returns; the register block captures them on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_registers.response_error", "u_spine.u_registers.response_rdata"]
+reason = "the register block holds the response with its acknowledge until the request falls; the bridge captures it on its synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["g_slice[*].u_slice.ar_tag[4]", "g_slice[*].u_slice.ar_tag[5]"]
+reason = "read tag bits 5:4 are zero in every slice, since the ORT index has 4 bits at ORT_DEPTH 16; the slice drives them from tie cells, so its timing view gives them no clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
