@@ -295,9 +295,16 @@ to the four stations, with a BUFx16f repeater every 100 um or less. Each station
 drives both slices' clock pins. The top's own flip-flops are clocked at the
 slice registers' arrival (pin arrival plus the slice's latency from its timing
 view), so their local trees are padded by about 210 ps, the south band most.
-Each clock gate of the spine is fed from the root of its station's tree by a
-buffer of its own and padded to the same target, because a gate that hangs low
-in a station's tree clocks its registers 40 to 90 ps late.
+Each clock gate of the spine is fed from its station's tap by a buffer of its
+own and padded to the same target, because a gate that hangs low in a
+station's tree clocks its registers 40 to 90 ps late, and the large gated
+trees (over 500 flip-flops) still came out 20 to 70 ps late when fed from
+behind the station root's pad buffer (T6). The slice latency in that target is
+the routed slice's mean register latency at SS, midway between the derates:
+256 ps for S9 (240 ps for S8).
+
+Every constant input of the top gets a tie cell of its own, placed beside it;
+a single tie cell for all of them drove 641 inputs (T6).
 
 Inside a slice, each SRAM and register file is clocked by a buffer of its own,
 fed from the same net as the nearest leaf buffer of the register tree. The

@@ -9,7 +9,10 @@ export FLOW_HOME=$flow_home
 
 # A flat session holds all eight slices. The cap makes a runaway session
 # fail on its own instead of drawing the machine's memory from other jobs.
-ulimit -v "${FLAT_MEMORY_KB:-24000000}"
+# It bounds address space, not resident memory: at 24 GB the routed top's FF
+# sessions failed while reading the SDC (run T6), so it is 40 GB, and the
+# check runs with nothing large beside it.
+ulimit -v "${FLAT_MEMORY_KB:-40000000}"
 
 extract() {
   local database=$1 spef=$2
