@@ -313,6 +313,44 @@ not run                  mutants (measured alone: 27 of 30, 18 of 20), rtl, ir,
 .. image:: slice_s9_routed.png
    :width: 300
 
+A whole sign-off run of S9 followed (``make signoff-slice THREADS=6`` in the
+working checkout at commit 42cb6bc, 32 min 42 s; the local edits made while it
+ran touched only the plan and the flat timing script). Every slice stage read
+as unchanged. Two stage records had been renewed without a rerun: synthesis,
+since the new RTL differs only in code that synthesis leaves out and its
+netlist, resynthesised in a scratch folder, is byte-identical to S9's; and
+global placement, since the new chain-end rule gives the slice the same chain
+order as before (S9's crossings pass, so no slice chain ends on two first
+stages). Twenty checks pass (lvs and clocks failed only on their stale pending rows,
+which are now removed):
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+passing                  placement, size, structure, grid, design, lvs, equiv,
+                         crossings, bench, coverage, macros, parasitics,
+                         corners, gatesim, power, drc (60 of 300 windows),
+                         mutants, exceptions, constrained, clocks, sdc
+slack                    setup met at SS, TT and FF (+5.2 ps); hold -1.4 ps at
+                         FF from ``scan_in[0]``, 2 endpoints
+electrical               101 pins over 0.32 ns at SS, the worst 5.0 ns (one
+                         TIELO, 123 loads)
+ir                       0.67% on VDD and VSS against 0.5%, at the register
+                         files
+routing                  one M1 spacing marker (``_057912_``, ``_057916_``)
+rtl                      3,187 of 7,492 registers unpaired by their names
+record                   no row in ``runs/signoff.csv`` (written by the repeat)
+======================== ========================================================
+
+The run was repeated with ``--record`` (``signoff run signoff/tqm_slice.toml
+--record -j 4``, 45 min 19 s), which wrote the slice's 17 figures to
+``runs/signoff.csv``; it gave the same results, with record failing only on its
+then stale pending row.
+
+The project's own slice checks on the same database: four-state reset passes
+(74 cycles to ``deq_req_ready``), SLVT 21.8% (19,122 of 87,739 cells), scan
+shift passes on all 26 chains (at most 427 flip-flops).
+
 T6: the top routed on S8's slice views
 --------------------------------------
 
