@@ -298,7 +298,7 @@ view), so their local trees are padded by about 210 ps, the south band most.
 Each clock gate of the spine is fed from its station's tap by a buffer of its
 own and padded to the same target, because a gate that hangs low in a
 station's tree clocks its registers 40 to 90 ps late, and the large gated
-trees (over 500 flip-flops) still came out 20 to 70 ps late when fed from
+trees (over 500 flip-flops) still came out 19 to 67 ps late when fed from
 behind the station root's pad buffer (T6). The slice latency in that target is
 the routed slice's mean register latency at SS, midway between the derates:
 256 ps for S9 (240 ps for S8).

@@ -35,6 +35,9 @@ S9    tqm_slice    ee1b214, flow 2c7ecf5 and the    routed,   +5.2     0        
                    ECO's last commit                ECO
 T6    parma_tqm    ee1b214, as S9, slice views of   routed,   -31.1    -4.81      -24.1  0        0    --             392.7 x 836.5
                    S8's final database              sign-off
+T7    parma_tqm    ee1b214 (checks reset-gated at   routed,   +8.8     0          -16.9  0        0    --             392.7 x 836.5
+                   cb902e8), flow 42cb6bc, S9's     ECO
+                   views
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -419,3 +422,81 @@ HB4 costs about three times at SS what it gives at FF.
 
 .. image:: top_t6_routed.png
    :width: 300
+
+T7: the top on S9's slice views
+-------------------------------
+
+T7 rebuilt the top from synthesis on the views written from S9's final
+database (one session a corner), with the flow of commit 42cb6bc. The
+netlist is byte-identical to T6's (the RTL change of cb902e8 is in code that
+synthesis leaves out). The changes against T6 came from its sign-off results:
+
+- one tie cell for each constant input (664 TIELO and 5 TIEHI cells in
+  place of one TIELO with 641 loads);
+- the spine's 17 clock gates fed from their station's tap rather than behind
+  the station root's pad buffer, so that the large gated trees reach the
+  padding target from below (at the tree stage every tree came within 32 ps
+  below the 687.7 ps target; in T6 seven gated trees were 19 to 67 ps above it);
+- the padding target from S9's slice register latency, 256 ps for 240;
+- a scan chain moves its last flop that is no synchroniser first stage to the
+  end (chain 19 of T6 ended on one).
+
+=========================== ================== ==================
+stage                       setup WNS, SS      hold WNS
+=========================== ================== ==================
+detailed placement          +1.6 ps            --
+clock tree (estimate)       +0.6 ps            -6.8 ps
+global route                -31.8 ps           -15.4 ps
+extracted, before the ECO   -31.1 ps           -16.9 ps at FF
+after the ECO (18 swaps)    +8.8 ps            -16.9 ps at FF
+=========================== ================== ==================
+
+Global route had no overflow (M3 the fullest at 38.8%). Detailed routing took
+1 h 11 min on 6 threads with a peak of 41.1 GB and ended with no violations
+(1,912,533 um of wire). The top holds 7,641 HB4 delay cells, most of them
+inserted by the hold repair after the tree on the placement estimate (T6:
+8,597); on the routed wires some are longer than needed, for example
+``axi_rdata[452]`` keeps 38 ps of hold slack at FF at global route while its
+setup missed by 25 ps there. The SLVT share is 20.3% (11,246 of 55,354 cells)
+and the scan shift check passes on 20 chains (at most 479 flip-flops).
+
+.. image:: top_t7_routed.png
+   :width: 300
+
+Sign-off of T7 (``signoff run signoff/parma_tqm.toml --record -j 8`` in the
+working checkout at commit 2c59d10, about 90 minutes, alone on the machine):
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+lock, size, structure,   pass
+design, equiv, bench,
+rtl, placement,
+coverage, grid, lvs,
+macros, parasitics,
+corners, power,
+constrained, exceptions,
+sdc, ir, goals
+mutants                  pass; its proof of survivors was stopped by the kernel
+                         (signal 9 at 15.4 GB), which the check notes
+gatesim, crossings       every item passes; the checks failed only because
+                         their pending rows of T6 were still listed
+slack                    open: setup met at SS, TT and FF; hold -16.9 ps at FF
+                         on 65 endpoints and -6.0 ps at TT on 3 (slice outputs
+                         such as ``enq_credit`` into station registers)
+electrical               open: 292 pins over the 0.32 ns slew limit at SS, the
+                         worst 0.72 ns at ``wire7082/A``; 11 outputs over
+                         23 fF, the worst 29.2 fF in station 3
+clocks                   open: clock pin slew 174.9 ps at TT on 3 of 9,175
+                         pins, the worst
+                         ``u_spine.u_registers.u_request_sync.first_stage``;
+                         port register skew passes
+levels                   open: the slice's whole run does not pass
+routing, drc, record     failed or open, not read: the run's output was lost
+                         with the build folder before these results were
+                         read, so they are not known
+======================== ========================================================
+
+The bench figures of this run (1,000 enqueues and dequeues per 1,000 cycles,
+640 refill entries, latency 7) and its figures in ``runs/signoff.csv`` come
+from ``--record``.

@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T6](runs/top_t6_routed.png)
+![Routed top, run T7](runs/top_t7_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -16,45 +16,63 @@ reviews are in `doc/design_review.rst`, and the run records in `runs/`.
 ## Status
 
 The design is **not signed off**. Both levels are routed and have a GDS, and
-the RTL is frozen at ee1b214 (see the plan's RTL freeze section). The slice
-(`tqm_slice`, run S9, flow of commit 2c7ecf5 with the ECO of the last flow
-commit) meets setup at every corner after the threshold-voltage ECO and misses
-hold by 1.4 ps on a scan input; its whole sign-off run was stopped twice when
-memory ran out beside the top's, so its IR drop and clock slew are not yet
-measured on S9. The top (`parma_tqm`, run T6) was built on the views of the
-earlier routed slice S8. Its sign-off run covered every check but routing and
-DRC before the kernel stopped it for memory, and it misses setup by 31.1 ps on
-AXI read data and hold by 24.1 ps at FF. Flat timing on the routed data ran at
-SS only, without CRPR (func setup -187.7 ps, hold -88.8 ps); its FF sessions
-ran out of their 24 GB. The clock insertion check has not run on the routed
-data. `make signoff` has not yet
-run from a clean checkout at both levels in one go: the stages of S9 and T6
-were built by the committed scripts in the working checkout.
+the RTL is frozen at ee1b214 (see the plan's RTL freeze section); the one
+change since, cb902e8, makes the slice's simulation checks wait for a first
+reset and leaves the netlist byte-identical.
+
+The slice (`tqm_slice`, run S9) had a whole sign-off run (`make
+signoff-slice`, commit 42cb6bc, 33 min): 20 checks pass, and ir (0.67%
+against 0.5%), slack (hold -1.4 ps at FF on `scan_in[0]`), electrical (one tie
+cell with 123 loads), routing (one M1 marker) and rtl (register names of
+unpacked arrays) are open. A repeat with `--record` wrote its figures to
+`runs/signoff.csv`.
+
+The top (`parma_tqm`, run T7) was built from synthesis on S9's views with the
+flow of commit 42cb6bc: setup +8.8 ps at SS and hold -16.9 ps at FF after the
+ECO, in the flow's extraction. Its sign-off run (`signoff run
+signoff/parma_tqm.toml --record -j 8`, commit 2c59d10) passes size, structure,
+design, equiv, bench, rtl, placement, coverage, gatesim, grid, mutants, lvs,
+crossings, macros, parasitics, corners, power, constrained, exceptions, sdc and
+ir (gatesim and crossings failed only on their stale pending rows). Open are
+slack (setup met at every corner, hold -16.9 ps at FF on 65 endpoints, slice
+outputs into station registers), electrical (292 slew pins at SS, worst 0.72
+ns; 11 outputs over 23 fF), clocks (clock pin slew 174.9 ps at TT on 3 pins)
+and levels (the slice's run does not pass). The run's routing, DRC and
+record results were lost with the build folder before they were read.
+
+Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
+was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
+inside slice 0, hold -25.2 ps from `deq_rsp_ready` into the dequeue port) and
+before its per-port summary; the other sessions were not run. The clock
+insertion check has not run on routed data. `make signoff` has not run in one
+go from a clean checkout: each level's stages were built by the committed
+scripts in the working checkout, and the sign-off runs were started there one
+at a time for memory.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, 3911d2f |
-| dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, 3911d2f |
-| enqueues per 1,000 cycles, one slice | (1,000) | 1,000 | bench `single_slice`, 3911d2f |
-| refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, 3911d2f |
-| dequeue latency without contention | 10 cycles | 7 | bench `latency`, 3911d2f |
-| mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 18 of 20 | CI, 3911d2f |
-| mutants caught, slice draw | 85% / 70% | 27 of 30 / 18 of 20 | `--only mutants`, 134e544 |
-| line and branch coverage | 90% / 90% | top 100% / 99.1%, slice 99.6% / 98.0% | CI; 134e544 |
-| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.2 ps at SS in the flow's extraction) | S9 sign-off |
+| enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, T7 sign-off at 2c59d10 |
+| dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, T7 sign-off at 2c59d10 |
+| enqueues per 1,000 cycles, one slice | (1,000) | 1,000 | bench `single_slice`, T7 sign-off at 2c59d10 |
+| refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, T7 sign-off at 2c59d10 |
+| dequeue latency without contention | 10 cycles | 7 | bench `latency`, T7 sign-off at 2c59d10 |
+| mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 18 of 20 | CI, 2c59d10 |
+| mutants caught, slice draw | 85% / 70% | 27 of 30 / 18 of 20 | S9 sign-off, 42cb6bc |
+| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S9 sign-off |
+| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.2 ps at SS) | S9 sign-off |
 | slice hold, routed | 0 | -1.4 ps at FF, scan input, 2 endpoints | S9 sign-off |
-| top setup and hold, routed | 0 | setup -31.1 ps at SS (372 endpoints), hold -24.1 ps at FF (280) | T6 sign-off |
-| top routing and DRC | 0 | not read: the sign-off run was stopped before them | T6 |
-| slice outline, utilization | 53% at start | 149.5 x 193.05 um, about 61% routed | S8, S9 |
-| top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T6 |
-| slice logic cells | 72,000 at most | 70,968 | S8, S9 (one netlist) |
-| SLVT share | 28% | slice 21.8%, top 19.9% (final) | S9, T6 |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S9, T6 |
-| slice clock, SS | plan 210 ps, 50 ps skew | 248 ps derated, 59 ps skew | S8 sign-off |
+| top setup and hold, routed | 0 | setup met at SS, TT and FF; hold -16.9 ps at FF (65 endpoints), -6.0 ps at TT (3) | T7 sign-off |
+| top routing and DRC | 0 | not known: the sign-off output was lost before these were read | T7 sign-off |
+| slice outline, utilization | 53% at start | 149.5 x 193.05 um, about 61% routed | S9 |
+| top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
+| slice logic cells | 72,000 at most | 70,968 | S9 |
+| SLVT share | 28% | slice 21.8%, top 20.3% (final) | S9, T7 |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S9, T7 |
+| slice clock | plan 210 ps, 50 ps skew | clocks check passes | S9 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
-| flat setup and hold | 0 | func SS setup -187.7 ps, hold -88.8 ps; shift SS hold -69.3 ps; no CRPR; FF not run (out of memory) | flat timing check, T6 with S8 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.96% (S8, fails), S9 not measured; top passes | S8, T6 sign-off |
-| slice power, workload | | 68.2 mW | S8 |
+| flat setup and hold | 0 | incomplete: func SS setup +4.0 ps, hold -25.2 ps from the session's path reports before the kernel stopped it | flat timing check, T7 with S9 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.67% (fails), top passes | S9, T7 sign-off |
+| slice power, workload | | 68.2 mW | S9 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -80,7 +98,9 @@ and, for `make model`, rumur (Debian package `rumur`).
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks (`SIGNOFF_CHECKS` in `flow/checks.mk`) |
 | `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases |
 
-A build needs about 28 GB of memory for the slice's detailed routing and 40 GB
-for the top's (runs S9 and T6), so nothing large may run beside them. Detailed
+A build needs about 28 GB of memory for the slice's detailed routing and 41 GB
+for the top's (runs S9 and T7), and a flat timing session with CRPR over 27
+GB, so nothing large may run beside them. A sign-off run takes 11 to 17 GB,
+and CI peaks near 40 GB. Detailed
 routing repeats exactly only at the same thread count; the runs in `runs/`
 name theirs.
