@@ -303,8 +303,9 @@ behind the station root's pad buffer (T6). The slice latency in that target is
 the routed slice's mean register latency at SS, midway between the derates:
 256 ps for S9 (240 ps for S8).
 
-Every constant input of the top gets a tie cell of its own, placed beside it;
-a single tie cell for all of them drove 641 inputs (T6).
+Every constant input, at both levels, gets a tie cell of its own, placed
+beside it; a single tie cell for all of them drove 641 inputs of the top (T6)
+and 123 of the slice (S9).
 
 Inside a slice, each SRAM and register file is clocked by a buffer of its own,
 fed from the same net as the nearest leaf buffer of the register tree. The
@@ -450,8 +451,9 @@ Power
 -----
 
 Slice signals use M2 to M6 and the top's use M2 to M7. The slice grid has M1
-and M2 rails and M5 and M6 straps, with the M5 straps twice as dense over the
-macros (2.7 um pitch), which draw most of a slice's current. Its supply pins
+and M2 rails and M5 and M6 straps, with the M5 straps four times as dense
+over the macros (1.35 um pitch, from S10; 2.7 um in S9, whose drop was 0.67%
+at the register files), which draw most of a slice's current. Its supply pins
 are its M6 straps, on a pitch that lies under the top's M8 straps in both
 orientations, so the top joins them with stacked vias. The top grid is M8
 and M9, fed from the chip's bumps 50 um apart per rail, each modelled as

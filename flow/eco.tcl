@@ -63,6 +63,86 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 5 -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
 
+# hold by threshold voltage
+# The last hold misses after routing are a few picoseconds on short paths
+# (S9: -1.4 ps at FF from scan_in[0]; T7: -16.9 ps at FF from slice outputs
+# into the stations), and repair_timing -hold only adds buffers, which need
+# new wires. Here a cell on a failing hold path, delay cells included, takes
+# the next slower threshold voltage (SLVT, then LVT, then RVT) of the same
+# layout, where the setup slack through it stays above the setup margin and
+# the endpoint's hold slack grows; otherwise it goes back.
+set hold_margin 2.0
+set setup_floor 5.0
+set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+set db [ord::get_db]
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 2000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  # A timing update frees the paths, so their pins are read first.
+  set failing {}
+  foreach path $paths {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend failing [get_property $path endpoint] [lreverse $pins]
+  }
+  set round_swaps 0
+  foreach {endpoint pins} $failing {
+    set slack [get_property $endpoint slack_min]
+    if {$slack >= $hold_margin} {
+      continue
+    }
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set master [$inst getMaster]
+      set name [$master getName]
+      # flops, latches, clock gates and the clock tree keep their cells
+      if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set new_master "NULL"
+      foreach {from to} $slower {
+        if {[string match *$from $name]} {
+          set new_master [$db findMaster [string range $name 0 end-[string length $from]]$to]
+          break
+        }
+      }
+      if {$new_master eq "NULL" || [outline $master] ne [outline $new_master]} {
+        continue
+      }
+      $inst swapMaster $new_master
+      set new_slack [get_property $endpoint slack_min]
+      if {[get_property $pin slack_max] < $setup_floor || $new_slack <= $slack} {
+        $inst swapMaster $master
+        continue
+      }
+      set slack $new_slack
+      incr round_swaps
+      if {$slack >= $hold_margin} {
+        break
+      }
+    }
+  }
+  puts "eco: hold round $round, [expr {[llength $failing] / 2}] endpoints under $hold_margin ps, $round_swaps swaps"
+  incr hold_swaps $round_swaps
+  if {!$round_swaps} {
+    break
+  }
+}
+puts "eco: $hold_swaps cells swapped to a slower threshold voltage for hold"
+
 # Every change must be a swap between masters of the same layout: a cell
 # added, removed or moved, or a pin that moved, would leave a wire open.
 set swapped 0

@@ -22,7 +22,10 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+# The routed wires add slew: after a repair to the limit itself here, S9 had
+# 100 pins over the 320 ps limit at SS at sign-off, by up to 65 ps, so this
+# repair keeps a fifth of the limit in hand.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -skip_pin_swap -sequence unbuffer,sizeup,swap,buffer
 # On global-route parasitics every hold buffer runs the global router again
 # over the whole die, which for the top's 2,300 hold endpoints had not

@@ -66,3 +66,30 @@ set_wire_rc -clock -layer M5
 # synthesis maps most gates to them and repair must be able to size them.
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL.
 set_dont_use {DFFHQx4_ASAP7* ICG*}
+
+# One tie cell for each load of a constant. Synthesis gives each constant
+# one tie cell: in run T6 one TIELO drove 641 inputs of the top's stations
+# (11 ns of slew, nearly all of its 2,290 slew misses), and in S9 one drove
+# 123 inputs of the slice (5.0 ns). Placement then sets each beside its load.
+proc repair_tie_loads {} {
+  set tie_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && $master ni $tie_masters} {
+      lappend tie_masters $master
+    }
+  }
+  foreach master $tie_masters {
+    set lib_cell [lindex [get_lib_cells $master] 0]
+    set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+    set library [get_name [get_property $lib_cell library]]
+    repair_tie_fanout -separation 0 $library/$master/$port
+  }
+  # The repair sets a tie cell at its load, which for a macro input lies
+  # inside the macro, off every row: global placement places them all.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus NONE
+    }
+  }
+}

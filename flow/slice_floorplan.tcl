@@ -154,6 +154,9 @@ place_edge_pins $south $margin [expr {$middle_y - $gap}]
 place_edge_pins $middle [expr {$middle_y - $gap}] [expr {$middle_y + $gap}]
 place_edge_pins $north [expr {$middle_y + $gap}] [expr {$die_height - $margin}]
 
+# tie cells: one for each load (setup.tcl)
+repair_tie_loads
+
 # taps and macro keep-out
 # The halo is narrow across (1 um) so that the pin-side channels keep most
 # of their rows, and one row pair deep along.

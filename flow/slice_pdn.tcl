@@ -21,12 +21,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM and register file rails on M4
-# The macros draw most of the slice's current (55 of 68 mW in run S8), and
-# with the core grid's M5 straps alone the static drop at them was 0.96%
-# against 0.5%. Over the macros the M5 straps stand twice as dense.
+# The macros draw most of the slice's current (55 of 68 mW in run S8). With
+# the core grid's M5 straps alone the static drop at them was 0.96% against
+# 0.5% (S8), and with straps twice as dense over the macros 0.67% (S9), worst
+# at the register files, which draw 2 mW on 8.4 x 28 um, 2.4 times the
+# SRAMs' density. Over the macros the M5 straps now stand four times as
+# dense as over the cells: six pairs cross each register file rail.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 0.54 1.0 0.54}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

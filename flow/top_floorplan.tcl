@@ -165,24 +165,8 @@ foreach item $slices {
   place_edge_pins $names [expr {$index % 2 ? "east" : "west"}] $low $high
 }
 
-# tie cells
-# Synthesis gives each constant one tie cell: in run T6 one TIELO drove 641
-# inputs of the stations, with 11 ns of slew, the cause of nearly all of the
-# top's 2,290 slew misses. Every load gets a tie cell of its own, which
-# placement then sets beside it.
-set tie_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match TIE* $master] && $master ni $tie_masters} {
-    lappend tie_masters $master
-  }
-}
-foreach master $tie_masters {
-  set lib_cell [lindex [get_lib_cells $master] 0]
-  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
-  set library [get_name [get_property $lib_cell library]]
-  repair_tie_fanout -separation 0 $library/$master/$port
-}
+# tie cells: one for each load (setup.tcl)
+repair_tie_loads
 
 # taps and slice keep-out
 tapcell -distance 25 \
