@@ -38,6 +38,9 @@ T6    parma_tqm    ee1b214, as S9, slice views of   routed,   -31.1    -4.81    
 T7    parma_tqm    ee1b214 (checks reset-gated at   routed,   +8.8     0          -16.9  0        0    --             392.7 x 836.5
                    cb902e8), flow 42cb6bc, S9's     ECO
                    views
+S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1  global    -84.4    -0.758     -1.3   0        1    75.7k          149.5 x 193.05
+                                                    route,
+                                                    routed
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -500,3 +503,45 @@ routing, drc, record     failed or open, not read: the run's output was lost
 The bench figures of this run (1,000 enqueues and dequeues per 1,000 cycles,
 640 refill entries, latency 7) and its figures in ``runs/signoff.csv`` come
 from ``--record``.
+
+S10: the slice with a tie cell for each load and denser macro straps
+--------------------------------------------------------------------
+
+The build folder of S9 and T7 was lost when the machine was replaced, so the
+slice was rebuilt from synthesis in an empty build folder with the flow of
+commit 1bc6da1, which answers three of S9's sign-off misses: one tie cell for
+each constant load (electrical), M5 straps at 1.35 um over the macros (ir),
+20% slew and 10% capacitance margin in the repair after global route
+(electrical), and hold mended by slower threshold voltages in the routed ECO
+(slack). Synthesis on this machine's tools gave 75,714 cells, 8 more than
+S9's netlist from the same RTL. Its registers of unpacked arrays are named
+in groups (``u_state.being_read[0]`` to ``[7]``, each ``[0]`` to ``[15]``),
+where S9's rtl check named ``u_state.being_read[0][126]``; the rtl check has
+not run on S10.
+
+=========================== ================== ==================
+stage                       setup WNS, SS      hold WNS
+=========================== ================== ==================
+floorplan                   --                 --
+detailed placement          -7.0 ps            --
+clock tree (estimate)       +3.4 ps            +10.0 ps
+global route, before repair -452.9 ps          -41.8 ps
+global route, after repair  -84.4 ps           -1.3 ps
+=========================== ================== ==================
+
+The floorplan put 256 TIEHI and 148 TIELO cells, one for each load, and
+placement ran at 59% utilization (62% after the repairs at global route).
+Global route had no overflow (M3 the fullest at 63.6%). Its repair brought
+setup to -0.013 ps on the router's parasitics, but after the hold buffers,
+the legalisation and the incremental route the stage ended at -84.4 ps (TNS
+-0.758 ns): the worst path ends at ``wd_in[97]`` of ``u_head.g_bank[0]``,
+driven by a BUFx8 placed about 100 um from the pin (53 fF, 238 ps of wire).
+S9 ended this stage at -54.0 ps. The cause, repair before legalisation with
+the router stopped, is the same in both and is not yet changed.
+
+Detailed routing took 2 h 26 min on 8 threads (peak 29.0 GB, 759,598 um of
+wire), against 1 h 10 min on 7 threads for S9: its first iteration left
+33,175 violations, and it ended with one M1 spacing marker, between nets
+``_031856_`` and ``_045849_`` at (67.59, 40.44) um, the same kind of marker
+as in S8 and S9. The ECO, the final stages and the sign-off run of S10 had
+not run when this record was written.

@@ -40,6 +40,16 @@ ns; 11 outputs over 23 fF), clocks (clock pin slew 174.9 ps at TT on 3 pins)
 and levels (the slice's run does not pass). The run's routing, DRC and
 record results were lost with the build folder before they were read.
 
+The build folder holding S9 and T7 was lost when the machine was replaced,
+so their databases no longer exist; their figures below stand as recorded.
+The slice was rebuilt from synthesis as run S10 with the flow of commit
+1bc6da1 (one tie cell for each load, M5 straps at 1.35 um over the macros,
+slew margin in the repair after global route, hold mended by slower threshold
+voltages in the routed ECO). S10 is routed with one M1 spacing marker and
+setup -84.4 ps at global route (S9: -54.0 ps); its ECO, final stages, views
+and sign-off have not run, and the top has not been rebuilt on it (see
+`runs/runs.rst`, S10).
+
 Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
 was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
 inside slice 0, hold -25.2 ps from `deq_rsp_ready` into the dequeue port) and
