@@ -101,14 +101,20 @@ for {set round 1} {$round <= 4} {incr round} {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      # The database's own objects, since names with brackets are escaped
+      # differently in the timer (S10 stopped here on a NULL instance).
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
       set master [$inst getMaster]
       set name [$master getName]
       # flops, latches, clock gates and the clock tree keep their cells
       if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $name] || [$master getType] ne "CORE"} {
         continue
       }
-      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
         continue
       }

@@ -38,9 +38,10 @@ T6    parma_tqm    ee1b214, as S9, slice views of   routed,   -31.1    -4.81    
 T7    parma_tqm    ee1b214 (checks reset-gated at   routed,   +8.8     0          -16.9  0        0    --             392.7 x 836.5
                    cb902e8), flow 42cb6bc, S9's     ECO
                    views
-S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1  global    -84.4    -0.758     -1.3   0        1    75.7k          149.5 x 193.05
-                                                    route,
-                                                    routed
+S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1  routed,   -49.1    -1.42      -0.9   0        1    75.7k          149.5 x 193.05
+                                                    extracted
+                                                    (ECO
+                                                    stopped)
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -543,5 +544,15 @@ Detailed routing took 2 h 26 min on 8 threads (peak 29.0 GB, 759,598 um of
 wire), against 1 h 10 min on 7 threads for S9: its first iteration left
 33,175 violations, and it ended with one M1 spacing marker, between nets
 ``_031856_`` and ``_045849_`` at (67.59, 40.44) um, the same kind of marker
-as in S8 and S9. The ECO, the final stages and the sign-off run of S10 had
-not run when this record was written.
+as in S8 and S9.
+
+The ECO's first session read the extracted wires as setup -49.1 ps at SS
+(TNS -1.42 ns, 233 endpoints, the same SRAM write-data pin) and hold -0.9 ps
+at FF (a scan input of ``u_dequeue.s1_now_less_target[30]``). Swapping 108
+cells to a faster threshold voltage gave +5.6 ps on the repair's own
+parasitics. The new hold step then stopped with 'invalid command name NULL':
+it looked cells up by the timer's name, which escapes brackets differently
+from the database. It now takes the database's object from the timer's pin
+(commit after b295905; tried on a small netlist with a bracketed instance
+name, not yet on S10). The ECO, the final stages, the views and the sign-off
+run of S10 have not run to the end.

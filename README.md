@@ -45,9 +45,10 @@ so their databases no longer exist; their figures below stand as recorded.
 The slice was rebuilt from synthesis as run S10 with the flow of commit
 1bc6da1 (one tie cell for each load, M5 straps at 1.35 um over the macros,
 slew margin in the repair after global route, hold mended by slower threshold
-voltages in the routed ECO). S10 is routed with one M1 spacing marker and
-setup -84.4 ps at global route (S9: -54.0 ps); its ECO, final stages, views
-and sign-off have not run, and the top has not been rebuilt on it (see
+voltages in the routed ECO). S10 is routed with one M1 spacing marker; on
+its extracted wires setup is -49.1 ps at SS and hold -0.9 ps at FF, and its
+ECO stopped in the new hold step on a name lookup, since fixed but not rerun,
+so its final stages, views and sign-off have not run, and the top has not been rebuilt on it (see
 `runs/runs.rst`, S10).
 
 Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
