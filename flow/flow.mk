@@ -214,7 +214,7 @@ $(TOP_DIR)/6_1_cts.odb: $(TOP_DIR)/5_place.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_cts.tcl,$(SLICE_LATENCY_PS),$(call TOP_STAGE,6_1_cts,top_cts.tcl))
 
 $(TOP_DIR)/6_2_groute.odb: $(TOP_DIR)/6_1_cts.odb FORCE
-	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call TOP_STAGE,6_2_groute,groute.tcl))
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/top_groute.tcl,,$(call TOP_STAGE,6_2_groute,top_groute.tcl))
 
 $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call TOP_STAGE,6_3_droute,droute.tcl))
