@@ -38,10 +38,11 @@ T6    parma_tqm    ee1b214, as S9, slice views of   routed,   -31.1    -4.81    
 T7    parma_tqm    ee1b214 (checks reset-gated at   routed,   +8.8     0          -16.9  0        0    --             392.7 x 836.5
                    cb902e8), flow 42cb6bc, S9's     ECO
                    views
-S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1  routed,   -49.1    -1.42      -0.9   0        1    75.7k          149.5 x 193.05
-                                                    extracted
-                                                    (ECO
-                                                    stopped)
+S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1, routed,   +5.6     0          +2.5   0        1    75.7k / 88.6k  149.5 x 193.05
+                   ECO of fe9a452                   ECO,
+                                                    sign-off
+T8    parma_tqm    ee1b214 (cb902e8), flow          global    -38.3    -1.08      -8.8   0        --   --             392.7 x 836.5
+                   ed41907, S10's views             route
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -552,7 +553,86 @@ at FF (a scan input of ``u_dequeue.s1_now_less_target[30]``). Swapping 108
 cells to a faster threshold voltage gave +5.6 ps on the repair's own
 parasitics. The new hold step then stopped with 'invalid command name NULL':
 it looked cells up by the timer's name, which escapes brackets differently
-from the database. It now takes the database's object from the timer's pin
-(commit after b295905; tried on a small netlist with a bracketed instance
-name, not yet on S10). The ECO, the final stages, the views and the sign-off
-run of S10 have not run to the end.
+from the database; it now takes the database's object from the timer's pin.
+
+With that fix the hold step ran and found nothing to swap: the path runs
+from ``target[28]``'s output straight into the scan input of
+``u_dequeue.s1_now_less_target[30]``, with no cell between, and the step
+left flip-flops alone. A sign-off run of slack and electrical on that final
+database (``signoff run signoff/tqm_slice.toml --only slack,electrical``)
+read setup +5.6 ps and hold -0.9 ps at FF on 2 endpoints, and 40 pins over
+the 320 ps slew limit at SS (worst 428 ps, the loads of
+``u_dequeue.u_law.s3_product[34]``'s output) and 48 at FF (worst 363 ps, on
+the 94 loads of the LVT buffer ``place20247``). The ECO of commit fe9a452
+lets the hold step slow the launching flip-flop as well, where the hold and
+setup slack at its inputs keep their margins, and adds a slew step ahead of
+it that gives the driver of each pin over 300 ps the next faster threshold
+voltage where its loads' slew falls. It swapped 108 cells for setup, 12 for
+slew and 2 for hold; 155 pins stayed over 300 ps on the ECO's own
+extraction.
+
+Sign-off of S10 (``make signoff-slice THREADS=4``, working checkout at
+commit fe9a452 with the pending rows of this run, 81 min beside the top's
+placement and routing):
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+lock, size, structure,   pass
+placement, design, grid,
+equiv, crossings, lvs,
+parasitics, corners,
+bench,
+coverage, power, macros,
+gatesim, exceptions,
+constrained, clocks,
+sdc, drc, mutants,
+record
+slack                    pass: setup +5.6 ps, hold +2.5 ps
+electrical               open: 36 pins over the slew limit at SS (worst 383 ps,
+                         the same flip-flop output), 32 at TT and 47 at FF
+                         (worst 360 ps, the 94 loads of ``place20247``, now
+                         SLVT): these slews come from the wires, and a faster
+                         driver barely moves them
+ir                       open: 0.70% on VDD and 0.85% on VSS against 0.5%, the
+                         worst at the clock buffers ``clkbuf_macro_6_clk_regs``
+                         and ``clkbuf_5_5__f_clk_regs`` near x = 57 um; S9
+                         read 0.67% at the register files with straps at
+                         2.7 um, so the denser straps over the macros moved
+                         the worst point to the logic between them
+routing                  open: the one M1 marker of detailed routing, where the
+                         outputs of an MAJIxp5 and a NAND5xp2 meet at the
+                         cells' common edge
+rtl                      open: 3,300 of 7,485 registers, 10 of 671 outputs and
+                         174 of 1,132 macro inputs differ, from the register
+                         names of the queue state's arrays
+levels, goals, faults,   not applicable (no hardened block inside, no bounded
+frozen, antenna, rebuilt goal, no fault listed, nothing frozen, no antenna
+                         rules in the kit, no rebuilt view)
+======================== ========================================================
+
+The mutants check's survivors were 0 (``reset_n`` stuck at 1 in the spill
+engine's ``index_update``), 2 (``!reading_two[q]`` stuck at 1 in
+``refill_eligible``) and 23 (bit 30 of the claim view's OR); the check
+passes with them. The SLVT share of the final database is 21.4% (18,972 of
+88,608 cells, ``make check-slvt-slice``). The figures of ``runs/signoff.csv``
+are still S9's: this run was not repeated with ``--record``.
+
+The rtl check's register names. Synthesis maps each of the queue state's
+arrays (``logic [1:0] being_read [64]`` and nine more) as a memory, merges F
+of its words into one and names each flip-flop after the merged word:
+``u_state.being_read[w][j]`` holds bit ``j % 2`` of element
+``w * 8 + j / 2``. ``scripts/rename_registers.py`` gives them their RTL
+names back (3,648 flip-flops of 10 arrays on S10's netlist). On S10's
+synthesised netlist renamed so and read into a database of its own, the rtl
+check passes (``signoff run --only rtl`` with a configuration whose synth and
+odb files point at that netlist, 41 min): every register pairs, and one of
+35,139 compare points, ``u_dequeue.u_law.s5_part_high[14]``, rests on
+20,000 random cycles. The slice's synthesis step runs the script from
+commit after ed41907 on, so S10 itself still has the merged names.
+
+The M1 marker was tried once by hand: the two nets' wires destroyed and
+detailed routing run again on the ECO database (4 threads). The router's
+first iteration went over the whole die again (25 GB, 35 violations at 30%
+after 14 minutes) and was stopped there, so that repair is as costly as a
+new detailed route and was not pursued in this run.
