@@ -58,10 +58,19 @@ SLICE_SYNTH = mkdir -p $(SLICE_DIR)/logs && \
   $(ORFS) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/tqm_slice.mk) WORK_HOME=$(SLICE_DIR)/orfs clean_synth && \
   $(ORFS) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/tqm_slice.mk) WORK_HOME=$(SLICE_DIR)/orfs \
     SLICE_RTL="$(SLICE_RTL)" synth && \
-  cp $(SLICE_ORFS)/1_2_yosys.v $(SLICE_DIR)/1_synth.v
+  python3 $(TQM_ROOT)/scripts/rename_registers.py $(SLICE_ORFS)/1_2_yosys.v $(SLICE_DIR)/1_synth.v $(SLICE_ARRAYS)
+
+# Synthesis maps the queue state's unpacked arrays as memories, merges their
+# words and names each flip-flop after the merged word (u_state.being_read[3][5]
+# for the RTL's being_read[26][1]), so that sign-off's comparison with the RTL
+# left 3,300 registers of S10 unpaired. The netlist gets the RTL's names back;
+# each array is listed with its element width.
+SLICE_ARRAYS := u_state.head_valid:8 u_state.head_error:8 u_state.head_read_ptr:4 \
+  u_state.head_alloc_ptr:4 u_state.tail_write_ptr:4 u_state.tail_claim_ptr:4 \
+  u_state.tail_free_ptr:4 u_state.committed:13 u_state.in_flight:6 u_state.being_read:2
 
 $(SLICE_DIR)/1_synth.v: FORCE
-	+@$(call stage,$@,$(SLICE_RTL) $(FLOW_DIR)/tqm_slice.mk $(SLICE_SDC),$(DONT_USE),$(SLICE_SYNTH))
+	+@$(call stage,$@,$(SLICE_RTL) $(FLOW_DIR)/tqm_slice.mk $(SLICE_SDC) $(TQM_ROOT)/scripts/rename_registers.py,$(DONT_USE) $(SLICE_ARRAYS),$(SLICE_SYNTH))
 
 $(SLICE_DIR)/2_floorplan.odb: $(SLICE_DIR)/1_synth.v FORCE
 	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/slice_floorplan.tcl,,$(call SLICE_STAGE,2_floorplan,slice_floorplan.tcl))

@@ -628,8 +628,10 @@ synthesised netlist renamed so and read into a database of its own, the rtl
 check passes (``signoff run --only rtl`` with a configuration whose synth and
 odb files point at that netlist, 41 min): every register pairs, and one of
 35,139 compare points, ``u_dequeue.u_law.s5_part_high[14]``, rests on
-20,000 random cycles. S10 itself keeps the merged names; the slice's
-synthesis step is to run the script from the next rebuild on.
+20,000 random cycles. The slice's synthesis step now runs the script
+(``flow/flow.mk``): run from an empty build folder, that step gave S10's
+netlist renamed so, identical but for the source paths in its attributes.
+S10 itself, built before, keeps the merged names.
 
 The M1 marker was tried once by hand: the two nets' wires destroyed and
 detailed routing run again on the ECO database (4 threads). The router's
