@@ -611,11 +611,15 @@ frozen, antenna, rebuilt goal, no fault listed, nothing frozen, no antenna
                          rules in the kit, no rebuilt view)
 ======================== ========================================================
 
+.. image:: slice_s10_routed.png
+   :width: 300
+
 The mutants check's survivors were 0 (``reset_n`` stuck at 1 in the spill
 engine's ``index_update``), 2 (``!reading_two[q]`` stuck at 1 in
 ``refill_eligible``) and 23 (bit 30 of the claim view's OR); the check
 passes with them. The SLVT share of the final database is 21.4% (18,972 of
-88,608 cells, ``make check-slvt-slice``). The figures of ``runs/signoff.csv``
+88,608 cells, ``make check-slvt-slice``), and the scan shift check passes on
+its 26 chains, the longest 427 flip-flops (``make check-scan-shift-slice``). The figures of ``runs/signoff.csv``
 are still S9's: this run was not repeated with ``--record``.
 
 The rtl check's register names. Synthesis maps each of the queue state's
@@ -638,3 +642,45 @@ detailed routing run again on the ECO database (4 threads). The router's
 first iteration went over the whole die again (25 GB, 35 violations at 30%
 after 14 minutes) and was stopped there, so that repair is as costly as a
 new detailed route and was not pursued in this run.
+
+T8: the top on S10's views
+--------------------------
+
+T8 rebuilt the top from floorplan on the views written from S10's final
+database after its second ECO (one session a corner), from the netlist
+synthesised at the start of S10 (same RTL as T7), with the flow of commit
+ed41907 and the ECO of fe9a452. The one change in the top's own flow is a
+second hold repair at the end of global route, on the router's parasitics
+with the router following each new cell (``flow/top_groute.tcl``), because
+T7's hold repair on the placement estimate had left 65 endpoints to fail at
+sign-off. The floorplan put 664 TIELO and 5 TIEHI cells, one for each load,
+as in T7.
+
+================================ ================== ==================
+stage                            setup WNS, SS      hold WNS
+================================ ================== ==================
+detailed placement               +3.4 ps            --
+clock tree (estimate)            +1.8 ps            -17.7 ps
+global route, shared stage       -45.7 ps           -23.0 ps
+global route, after hold repair  -38.3 ps (TNS     -8.8 ps
+                                 -1.08 ns)
+================================ ================== ==================
+
+At the clock tree every tree was padded to within 32 ps below the
+687.4 ps target. The hold miss left there, -17.7 ps, runs from the
+``axi_awready`` input, whose budget counts from a register clocked at
+403.7 ps, into ``u_spine.u_north_band.writes_outstanding[2]`` at 497.8 ps;
+the repair on the placement estimate did not mend it. Global routing took
+17 minutes without overflow (M3 the fullest at 38.8%). Its shared repair
+mended 2,285 slew misses with 454 buffers and 988 resizes, and its hold
+repair on the placement estimate added 6 buffers; on the router's
+parasitics 454 endpoints then failed hold by up to 23.0 ps (slice outputs
+such as ``idle_out`` into the stations). The added repair put in 447 hold
+buffers in about five minutes and reached +2.6 ps on its own figures; after
+the slew repair of the new nets (62 buffers), legalisation and the
+incremental route the stage ended at hold -8.8 ps (``wr_data[261]`` of slice
+6 into station 3's write stage) and setup -38.3 ps, against T7's -15.4 ps
+and -31.8 ps at the same stage.
+
+Detailed routing (6 threads) ended its first iteration after 55 minutes
+with 18,544 violations (peak 38.4 GB); the second iteration was slower.

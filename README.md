@@ -15,41 +15,33 @@ reviews are in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have a GDS, and
-the RTL is frozen at ee1b214 (see the plan's RTL freeze section); the one
-change since, cb902e8, makes the slice's simulation checks wait for a first
-reset and leaves the netlist byte-identical.
+The design is **not signed off**. The RTL is frozen at ee1b214 (see the
+plan's RTL freeze section); the one change since, cb902e8, makes the slice's
+simulation checks wait for a first reset and leaves the netlist
+byte-identical.
 
-The slice (`tqm_slice`, run S9) had a whole sign-off run (`make
-signoff-slice`, commit 42cb6bc, 33 min): 20 checks pass, and ir (0.67%
-against 0.5%), slack (hold -1.4 ps at FF on `scan_in[0]`), electrical (one tie
-cell with 123 loads), routing (one M1 marker) and rtl (register names of
-unpacked arrays) are open. A repeat with `--record` wrote its figures to
-`runs/signoff.csv`.
+The slice (`tqm_slice`, run S10: flow of commit 1bc6da1, its routed ECO of
+fe9a452) had a whole sign-off run (`make signoff-slice THREADS=4`, working
+checkout at fe9a452, 81 min): 24 checks pass, slack among them (setup
++5.6 ps at SS, hold +2.5 ps at FF). Open are electrical (36 pins over the
+slew limit at SS, worst 383 ps, from long wires), ir (0.70% on VDD and 0.85%
+on VSS against 0.5%, at clock buffers beside the macros), routing (one M1
+spacing marker) and rtl (register names of the queue state's arrays). The
+rtl miss is answered from commit 509fb40 on: the slice's synthesis renames
+those registers, and the rtl check passes on S10's netlist so renamed (run
+alone on the synthesised netlist); S10 itself was built before that step.
+`runs/signoff.csv` still holds S9's slice figures.
 
-The top (`parma_tqm`, run T7) was built from synthesis on S9's views with the
-flow of commit 42cb6bc: setup +8.8 ps at SS and hold -16.9 ps at FF after the
-ECO, in the flow's extraction. Its sign-off run (`signoff run
-signoff/parma_tqm.toml --record -j 8`, commit 2c59d10) passes size, structure,
-design, equiv, bench, rtl, placement, coverage, gatesim, grid, mutants, lvs,
-crossings, macros, parasitics, corners, power, constrained, exceptions, sdc and
-ir (gatesim and crossings failed only on their stale pending rows). Open are
-slack (setup met at every corner, hold -16.9 ps at FF on 65 endpoints, slice
-outputs into station registers), electrical (292 slew pins at SS, worst 0.72
-ns; 11 outputs over 23 fF), clocks (clock pin slew 174.9 ps at TT on 3 pins)
-and levels (the slice's run does not pass). The run's routing, DRC and
-record results were lost with the build folder before they were read.
-
-The build folder holding S9 and T7 was lost when the machine was replaced,
-so their databases no longer exist; their figures below stand as recorded.
-The slice was rebuilt from synthesis as run S10 with the flow of commit
-1bc6da1 (one tie cell for each load, M5 straps at 1.35 um over the macros,
-slew margin in the repair after global route, hold mended by slower threshold
-voltages in the routed ECO). S10 is routed with one M1 spacing marker; on
-its extracted wires setup is -49.1 ps at SS and hold -0.9 ps at FF, and its
-ECO stopped in the new hold step on a name lookup, since fixed but not rerun,
-so its final stages, views and sign-off have not run, and the top has not been rebuilt on it (see
-`runs/runs.rst`, S10).
+The top (`parma_tqm`) was last signed off as run T7, on S9's views (commit
+2c59d10): setup met at SS, TT and FF; open were hold (-16.9 ps at FF on 65
+endpoints), electrical (292 slew pins), clocks (clock pin slew 174.9 ps on 3
+pins) and levels; its routing, DRC and record results were lost with the
+build folder before they were read. T8 rebuilds the top on S10's views with
+a second hold repair at the end of global route (commit ed41907): that stage
+ends at setup -38.3 ps and hold -8.8 ps on the router's parasitics (T7:
+-31.8 ps and -15.4 ps). T8's detailed routing had not finished when this
+was written (first iteration 55 min on 6 threads, 18,544 violations), so
+its ECO, GDS and sign-off have not run (see `runs/runs.rst`, T8).
 
 Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
 was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
@@ -68,22 +60,22 @@ at a time for memory.
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, T7 sign-off at 2c59d10 |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, T7 sign-off at 2c59d10 |
 | mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 18 of 20 | CI, 2c59d10 |
-| mutants caught, slice draw | 85% / 70% | 27 of 30 / 18 of 20 | S9 sign-off, 42cb6bc |
+| mutants caught, slice draw | 85% / 70% | passes, survivors 0, 2 and 23 | S10 sign-off, fe9a452 |
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S9 sign-off |
-| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.2 ps at SS) | S9 sign-off |
-| slice hold, routed | 0 | -1.4 ps at FF, scan input, 2 endpoints | S9 sign-off |
+| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S10 sign-off |
+| slice hold, routed | 0 | met (+2.5 ps at FF) | S10 sign-off |
 | top setup and hold, routed | 0 | setup met at SS, TT and FF; hold -16.9 ps at FF (65 endpoints), -6.0 ps at TT (3) | T7 sign-off |
 | top routing and DRC | 0 | not known: the sign-off output was lost before these were read | T7 sign-off |
-| slice outline, utilization | 53% at start | 149.5 x 193.05 um, about 61% routed | S9 |
+| slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S10 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 70,968 | S9 |
-| SLVT share | 28% | slice 21.8%, top 20.3% (final) | S9, T7 |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S9, T7 |
-| slice clock | plan 210 ps, 50 ps skew | clocks check passes | S9 sign-off |
+| SLVT share | 28% | slice 21.4%, top 20.3% (final) | S10, T7 |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S10, T7 |
+| slice clock | plan 210 ps, 50 ps skew | clocks check passes | S10 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
 | flat setup and hold | 0 | incomplete: func SS setup +4.0 ps, hold -25.2 ps from the session's path reports before the kernel stopped it | flat timing check, T7 with S9 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.67% (fails), top passes | S9, T7 sign-off |
-| slice power, workload | | 68.2 mW | S9 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.70% VDD, 0.85% VSS (fails), top passes | S10, T7 sign-off |
+| slice power, workload | | 68.2 mW | S10 sign-off |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
