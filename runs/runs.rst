@@ -43,6 +43,9 @@ S10   tqm_slice    ee1b214 (cb902e8), flow 1bc6da1, routed,   +5.6     0        
                                                     sign-off
 T8    parma_tqm    ee1b214 (cb902e8), flow          global    -38.3    -1.08      -8.8   0        --   --             392.7 x 836.5
                    ed41907, S10's views             route
+                                                    (detailed
+                                                    route
+                                                    stopped)
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -619,7 +622,8 @@ engine's ``index_update``), 2 (``!reading_two[q]`` stuck at 1 in
 ``refill_eligible``) and 23 (bit 30 of the claim view's OR); the check
 passes with them. The SLVT share of the final database is 21.4% (18,972 of
 88,608 cells, ``make check-slvt-slice``), and the scan shift check passes on
-its 26 chains, the longest 427 flip-flops (``make check-scan-shift-slice``). The figures of ``runs/signoff.csv``
+its 26 chains, the longest 427 flip-flops (``make check-scan-shift-slice``).
+The figures of ``runs/signoff.csv``
 are still S9's: this run was not repeated with ``--record``.
 
 The rtl check's register names. Synthesis maps each of the queue state's
@@ -682,5 +686,13 @@ incremental route the stage ended at hold -8.8 ps (``wr_data[261]`` of slice
 6 into station 3's write stage) and setup -38.3 ps, against T7's -15.4 ps
 and -31.8 ps at the same stage.
 
-Detailed routing (6 threads) ended its first iteration after 55 minutes
-with 18,544 violations (peak 38.4 GB); the second iteration was slower.
+Detailed routing (6 threads, ``make top-droute``) ended its first iteration
+after 55 minutes with 18,544 violations (peak 38.4 GB). Its second iteration
+was at half of the die after 37 minutes with 12,016 violations when it was
+stopped, since it could not have finished with its ECO and sign-off inside
+the session and the memory was needed for CI; T7's whole detailed route had
+taken 1 h 11 min. T8 therefore has no routed database, ECO, GDS or
+sign-off. What makes its detailed routing slower than T7's, with the same
+floorplan, no global-route overflow and M3 at 38.8% in both, has not been
+read: its violation report is written only at the end. Against T7 it has
+about 450 more hold buffers in the spine, and the slice abstract of S10.

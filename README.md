@@ -39,9 +39,10 @@ pins) and levels; its routing, DRC and record results were lost with the
 build folder before they were read. T8 rebuilds the top on S10's views with
 a second hold repair at the end of global route (commit ed41907): that stage
 ends at setup -38.3 ps and hold -8.8 ps on the router's parasitics (T7:
--31.8 ps and -15.4 ps). T8's detailed routing had not finished when this
-was written (first iteration 55 min on 6 threads, 18,544 violations), so
-its ECO, GDS and sign-off have not run (see `runs/runs.rst`, T8).
+-31.8 ps and -15.4 ps). T8's detailed routing was stopped in its second
+iteration (the first took 55 min on 6 threads and left 18,544 violations;
+12,016 remained at half of the second), so T8 has no routed database, ECO,
+GDS or sign-off (see `runs/runs.rst`, T8).
 
 Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
 was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
