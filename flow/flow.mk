@@ -5,6 +5,8 @@ BUILD     ?= $(TQM_ROOT)/build
 THREADS   ?= 8
 OPENROAD  ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+# the stages' scripts find the platform through it
+export FLOW_HOME
 
 # Yosys maps every flop to DFFHQx4 unless it is barred, and that cell has no
 # scan twin. Scan flops come from the scan swap and clock gates from the RTL.
