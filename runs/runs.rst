@@ -647,6 +647,13 @@ first iteration went over the whole die again (25 GB, 35 violations at 30%
 after 14 minutes) and was stopped there, so that repair is as costly as a
 new detailed route and was not pursued in this run.
 
+A trial of S10's global route from its clock-tree database, with a fanout
+limit of 24 for the repair (neither Liberty nor the SDC limits fanout, and
+one buffer of S10 drives 94 loads) and a second setup repair after the
+incremental route, routed in 4 minutes without overflow (setup -452.9 ps
+before repair, as in S10), but its slew repair had not reported after
+40 minutes on 8 threads and was stopped; it decided nothing.
+
 T8: the top on S10's views
 --------------------------
 
