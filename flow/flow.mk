@@ -94,7 +94,7 @@ $(SLICE_DIR)/6_1_cts.odb: $(SLICE_DIR)/5_place.odb FORCE
 	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/cts.tcl,,$(call SLICE_STAGE,6_1_cts,cts.tcl))
 
 $(SLICE_DIR)/6_2_groute.odb: $(SLICE_DIR)/6_1_cts.odb FORCE
-	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl,,$(call SLICE_STAGE,6_2_groute,groute.tcl))
+	@$(call stage,$@,$< $(SLICE_SDC) $(SETUP) $(FLOW_DIR)/groute.tcl $(FLOW_DIR)/slice_groute.tcl,,$(call SLICE_STAGE,6_2_groute,slice_groute.tcl))
 
 $(SLICE_DIR)/6_3_droute.odb: $(SLICE_DIR)/6_2_groute.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/droute.tcl,,$(call SLICE_STAGE,6_3_droute,droute.tcl))

@@ -11,6 +11,14 @@ read_sdc constraints/$top.sdc
 # its buffer tree.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Neither the kit's Liberty nor the SDC limits fanout. In S10 one buffer
+# placed here drove 94 loads, and at sign-off they read 360 ps of slew at FF
+# against 320 from the wire alone, which a faster driver barely moved. The
+# slice's repair therefore splits nets above 32 loads; the limit is the
+# flow's and is not carried into the views.
+if {$top eq "tqm_slice"} {
+  set_max_fanout 32 [current_design]
+}
 estimate_parasitics -placement
 repair_design
 read_sdc constraints/$top.sdc

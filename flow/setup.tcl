@@ -67,6 +67,24 @@ set_wire_rc -clock -layer M5
 # DFFHQx4 has no scan twin, and clock gates come only from the RTL.
 set_dont_use {DFFHQx4_ASAP7* ICG*}
 
+# NAND5xp2's output pin on M1 lies 9 nm inside its cell edge, where every
+# other signal pin of the kit keeps 14 nm or more. Abutting an MAJIxp5's
+# output (17 nm) it left the one M1 spacing marker of detailed routing in
+# S10, which the router cannot mend because both shapes are pins. A site of
+# padding on each side keeps any neighbour's pin off it in every legalisation.
+set padded_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match NAND5xp2_ASAP7_75t_* [$master getName]]} {
+      lappend padded_masters [$master getName]
+    }
+  }
+}
+if {[llength $padded_masters] != 3} {
+  error "expected NAND5xp2 in three threshold voltages, found: $padded_masters"
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
 # One tie cell for each load of a constant. Synthesis gives each constant
 # one tie cell: in run T6 one TIELO drove 641 inputs of the top's stations
 # (11 ns of slew, nearly all of its 2,290 slew misses), and in S9 one drove
