@@ -46,6 +46,8 @@ T8    parma_tqm    ee1b214 (cb902e8), flow          global    -38.3    -1.08    
                                                     (detailed
                                                     route
                                                     stopped)
+S11   tqm_slice    ee1b214 (cb902e8), flow f74beed  global    +0.19    0          +6.9   0        --   75.7k / 89.6k  149.5 x 193.05
+                                                    route
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -703,3 +705,44 @@ sign-off. What makes its detailed routing slower than T7's, with the same
 floorplan, no global-route overflow and M3 at 38.8% in both, has not been
 read: its violation report is written only at the end. Against T7 it has
 about 450 more hold buffers in the spine, and the slice abstract of S10.
+
+S11: the slice with a fanout limit and a second setup repair
+------------------------------------------------------------
+
+The build folder of S10 and T8 was lost, so the slice was rebuilt from
+synthesis with the flow of commit f74beed. Synthesis now gives the queue
+state's array registers their RTL names (3,648 flip-flops of 10 arrays),
+which answers S10's rtl miss, and four changes aim at S10's other misses.
+NAND5xp2, whose output pin lies 9 nm inside its cell edge, is padded by a
+site on each side in every legalisation (the routing marker). The core's M5
+straps stand 2.7 um apart instead of 5.4 um (the drop at the row ends beside
+the register files). The placement repair splits every net above 32 loads
+(the 94 loads of one buffer at FF). And global route repairs setup a second
+time on its own parasitics, with the router following each change, because
+S10 lost 84 ps after its only repair.
+
+Both placement repairs were run from the same global placement and taken
+through the clock tree and global route side by side:
+
+=================================== ==================== ====================
+stage                               fanout limit 32      no fanout limit
+=================================== ==================== ====================
+detailed placement                  -7.3 ps (TNS -50 ps) -1.3 ps (TNS -1 ps)
+clock tree (estimate), setup / hold -0.30 / +10.1 ps     -0.15 / +10.4 ps
+global route, before repair         -180.3 / +2.2 ps     -118.5 / -18.0 ps
+global route, after the first       -41.6 / +3.2 ps      -48.6 / -10.2 ps
+repair                              (TNS -0.61 ns)       (TNS -0.94 ns)
+global route, after the second      +0.19 / +6.9 ps      stopped
+repair
+=================================== ==================== ====================
+
+The limit put 1,828 buffers on 383 nets and cost 6 ps at placement, which
+the repairs at global route more than won back; the run without it was
+stopped during its second repair. Global route had no overflow (M3 the
+fullest at 65.8%, M5 at 44.9% with the denser straps) and the stage ends at
+62% utilization with 89,600 cells. The second repair resized 190 cells and
+added 7 buffers and 3 hold buffers, and took the slice from -41.6 ps to
++0.19 ps on the router's parasitics.
+
+Detailed routing runs on 12 threads.
+
