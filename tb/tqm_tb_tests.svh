@@ -817,7 +817,8 @@
   // Finding 2: marks on several queues of one slice in consecutive cycles (A to D, one
   // cycle apart). Second review: a dropping queue served long after its next drop time
   // is marked once (F), and an empty answer while the ring still holds entries keeps the
-  // CoDel state (G). Last, every queue of every slice enters the dropping state once.
+  // CoDel state (G). Then every queue of every slice enters the dropping state once, and
+  // last the resume window of rule 3 is checked on both sides of its edge in every slice.
   // Count saturation needs 65,535 marks at least 16 cycles apart, far beyond a short
   // run, so it is left to the reference model's self-test.
 
@@ -1067,6 +1068,8 @@
     drain(4000);
     congest_all_queues();
     drain(2000);
+    codel_window_edge();
+    drain(500);
     $display("FIGURE codel_marks %0d", dut_marks);
     check_counters(1);
   endtask
@@ -1166,6 +1169,125 @@
       if (sb.marks_per_queue[q] != marks_before[q] + 1) begin
         report_error($sformatf("every queue congested: queue %0d marked %0d times, expected once",
                                q, sb.marks_per_queue[q] - marks_before[q]));
+      end
+    end
+  endtask
+
+  // The resume window of rule 3, to the exact tick. Four queues of every slice are marked
+  // three times (count 3, last_count 1), answer empty while empty everywhere, and re-enter
+  // the dropping state with delta = 2. For the re-entry INTERVAL is set so that
+  // 16 x INTERVAL, modulo 2^32, puts now - drop_next of queues 0 and 1 one tick inside the
+  // window and of queues 2 and 3 on its first tick outside; the two queues of each pair
+  // have drop_next values of different parity. The marks use INTERVAL = 2^32 - 2^16, which
+  // puts first_above and the next drop of counts 1 to 3 behind now. The re-entry's INTERVAL
+  // lies between 5 x 2^29 and 11 x 2^28, where the spacing after the Newton step at count 2
+  // keeps the next drop ahead of now and the spacing of 0xFFFF puts it behind now, so the
+  // dequeue after the re-entry is marked exactly when the re-entry did not resume.
+  localparam logic [31:0] EDGE_MARK_INTERVAL = 32'hFFFF_0000;
+
+  function automatic int edge_queue(int slice, int j);
+    return (slice << LQID_W) | (56 + j);
+  endfunction
+
+  task automatic codel_window_edge();
+    int          place [4] = '{0, 1, 4, 5};
+    int          marks_before [NUM_QUEUES];
+    int          qid;
+    int          offset;
+    longint      base;
+    longint      reentry;
+    logic [31:0] window;
+    logic [31:0] margin;
+    logic [31:0] edge_interval;
+    apb_write(REG_INTERVAL, EDGE_MARK_INTERVAL);
+    sb.interval = EDGE_MARK_INTERVAL;
+
+    // empty answers clear what earlier cases left, then four entries each
+    base = cycle + 16;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        deq_exactly(base + 4 * s + j, edge_queue(s, j));
+        for (int k = 0; k < 4; k++) begin
+          enq_at[base + 48 + 32 * k + 4 * s + j] = edge_queue(s, j);
+        end
+      end
+    end
+    wait_planned(base + 176, "window edge set-up");
+    wait_until_answered(100);
+    foreach (marks_before[q]) begin
+      marks_before[q] = sb.marks_per_queue[q];
+    end
+
+    // first_above, three marks, and the empty answer that ends the dropping state
+    base = cycle + 32;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        for (int k = 0; k < 5; k++) begin
+          deq_exactly(base + 64 * k + 8 * s + place[j], edge_queue(s, j));
+        end
+      end
+    end
+    wait_planned(base + 320, "window edge marks");
+    wait_until_answered(100);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        qid = edge_queue(s, j);
+        if (sb.marks_per_queue[qid] != marks_before[qid] + 3 || sb.codel[qid].count != 3
+            || sb.codel[qid].last_count != 1) begin
+          report_error($sformatf("window edge: the model gives queue %0d %0d marks, count %0d, last_count %0d; the case expects 3, 3, 1",
+                                 qid, sb.marks_per_queue[qid] - marks_before[qid], sb.codel[qid].count,
+                                 sb.codel[qid].last_count));
+        end
+      end
+    end
+
+    // three more entries each
+    base = cycle + 8;
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int j = 0; j < 4; j++) begin
+          enq_at[base + 32 * k + 4 * s + j] = edge_queue(s, j);
+        end
+      end
+    end
+    wait_planned(base + 96, "window edge entries");
+
+    // INTERVAL for the re-entry, found from queue 0 of slice 0
+    reentry = cycle + 400;
+    window = 32'(reentry) - sb.codel[edge_queue(0, 0)].drop_next + 32'd1;
+    reentry += (16 - window % 16) % 16;
+    window = 32'(reentry) - sb.codel[edge_queue(0, 0)].drop_next + 32'd1;
+    edge_interval = {4'hA, window[31:4]};
+    apb_write(REG_INTERVAL, edge_interval);
+    sb.interval = edge_interval;
+    if (cycle + 16 > reentry - 64) begin
+      report_error("window edge: the INTERVAL write ended too late for the re-entry");
+    end
+
+    // set first_above, re-enter, and one more dequeue
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        qid = edge_queue(s, j);
+        offset = 8 * s + place[j] + int'(j >= 2);
+        margin = 32'(reentry + offset) - sb.codel[qid].drop_next - 32'(16 * edge_interval);
+        if (margin != ((j >= 2) ? 32'd0 : 32'hFFFF_FFFF)) begin
+          report_error($sformatf("window edge: queue %0d re-enters %0d ticks from the window's edge", qid, $signed(margin)));
+        end
+        for (int k = -1; k <= 1; k++) begin
+          deq_exactly(reentry + 64 * k + offset, qid);
+        end
+      end
+    end
+    wait_planned(reentry + 128, "window edge re-entry");
+    wait_until_answered(100);
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        qid = edge_queue(s, j);
+        if (sb.marks_per_queue[qid] != marks_before[qid] + ((j >= 2) ? 5 : 4)) begin
+          report_error($sformatf("window edge: the model marks queue %0d %0d times with its re-entry %s the window, the case expects %0d",
+                                 qid, sb.marks_per_queue[qid] - marks_before[qid], (j >= 2) ? "outside" : "inside",
+                                 (j >= 2) ? 5 : 4));
+        end
       end
     end
   endtask
