@@ -209,6 +209,7 @@ module tqm_tb;
   bit        pick_exclude [NUM_QUEUES];
   int        drain_next = 0;
   int        reads_by_queue [NUM_QUEUES];
+  longint    read_issued_at [NUM_QUEUES];
   int        queue_of_read_id [1 << AXI_RID_W];
   int        read_order [NUM_QUEUES][$];
   longint    reads_out_of_order = 0;
@@ -625,6 +626,7 @@ module tqm_tb;
       int ring_index;
       if (host.decode(axi_araddr, qid, ring_index)) begin
         reads_by_queue[qid]++;
+        read_issued_at[qid] = cycle;
         queue_of_read_id[axi_arid] = qid;
         read_order[qid].push_back(int'(axi_arid));
 
@@ -1040,6 +1042,7 @@ module tqm_tb;
       plan_enq_on[q] = 0;
       plan_deq_on[q] = 0;
       reads_by_queue[q] = 0;
+      read_issued_at[q] = -1;
       reordered_by_queue[q] = 0;
     end
     for (int i = 0; i < (1 << AXI_RID_W); i++) begin

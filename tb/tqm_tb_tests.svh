@@ -1418,12 +1418,13 @@
 
   // ---------------------------------------------------------------------------
   // Second design review, finding 1: a spill must wait for a ring place whose read is
-  // outstanding while a later read of the same queue has already returned.
+  // outstanding while a later read of the same queue has already returned. Last, spill
+  // claims meet read returns of their own queues.
 
   task automatic run_reorder();
     int     wrap_queue;
     longint burst;
-    watchdog_cycles = 5000;
+    watchdog_cycles = 10000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 1, 2);
     host.read_latency = 40;
@@ -1493,7 +1494,104 @@
     end
     drain(3000);
     host.younger_first = 0;
+    claim_meets_return();
     check_counters(1);
+  endtask
+
+  // A spill claim and the read return that frees a ring place of the same queue, in one
+  // cycle or close to it. The queue's one ring burst is being read and its head window is
+  // full with the reserved places, so the claim of four tail entries takes the second ring
+  // place while the return frees the first. In either order the ring then holds one burst,
+  // and the queue must reach 8 + 2 x 4 + 8 entries without a drop. The fourth tail entry,
+  // which lets the claim go, is offered at eight successive cycles around the read's
+  // return, one queue of every slice each. With the slice's latencies the claim then falls
+  // from four cycles before the return to three cycles after it.
+  localparam int CLAIM_QUEUES = 8;
+  localparam int CLAIM_LATENCY = 32 * CLAIM_QUEUES + 96;
+
+  function automatic int claim_queue(int slice, int j);
+    return (slice << LQID_W) | (44 + j);
+  endfunction
+
+  task automatic claim_meets_return();
+    longint base;
+    longint last;
+    int     qid;
+    int     planned;
+    bit     offered [NUM_QUEUES];
+    longint spilled_before;
+    host.read_latency = CLAIM_LATENCY;
+    host.read_jitter = 0;
+
+    // a full head window and one ring burst each
+    spilled_before = host.b_count;
+    for (int k = 0; k < WINDOW_SLOTS + BURST_ENTRIES; k++) begin
+      for (int j = 0; j < CLAIM_QUEUES; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          offer_enqueues(claim_queue(s, j), 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(2000);
+    wait_spills(1000);
+    if (host.b_count != spilled_before + NUM_SLICES * CLAIM_QUEUES) begin
+      report_error($sformatf("claim and return: %0d bursts spilled, expected %0d", host.b_count - spilled_before,
+                             NUM_SLICES * CLAIM_QUEUES));
+    end
+
+    // four dequeues start the read, and three tail entries follow
+    base = cycle + 16;
+    for (int j = 0; j < CLAIM_QUEUES; j++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        qid = claim_queue(s, j);
+        read_issued_at[qid] = -1;
+        offered[qid] = 0;
+        for (int d = 0; d < BURST_ENTRIES; d++) begin
+          deq_exactly(base + 32 * j + 4 * s + d, qid);
+        end
+        for (int e = 0; e < 3; e++) begin
+          enq_at[base + 32 * j + 4 * s + e] = qid;
+        end
+      end
+    end
+
+    // the fourth tail entry against the read's issue
+    last = base + 32 * CLAIM_QUEUES + CLAIM_LATENCY + 64;
+    planned = 0;
+    while (planned < NUM_SLICES * CLAIM_QUEUES && cycle < last) begin
+      @(posedge clk);
+      for (int j = 0; j < CLAIM_QUEUES; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          qid = claim_queue(s, j);
+          if (!offered[qid] && read_issued_at[qid] >= base) begin
+            if (enq_at.exists(read_issued_at[qid] + CLAIM_LATENCY - 5 + j)) begin
+              report_error("bench: two enqueues planned for one cycle");
+            end
+            enq_at[read_issued_at[qid] + CLAIM_LATENCY - 5 + j] = qid;
+            offered[qid] = 1;
+            planned++;
+          end
+        end
+      end
+    end
+    if (planned != NUM_SLICES * CLAIM_QUEUES) begin
+      report_error($sformatf("claim and return: %0d of %0d reads issued", planned, NUM_SLICES * CLAIM_QUEUES));
+    end
+    wait_planned(last, "claim and return");
+    wait_reads_settled(1000);
+
+    // the second ring place and a full tail window
+    for (int k = 0; k < BURST_ENTRIES + WINDOW_SLOTS; k++) begin
+      for (int j = 0; j < CLAIM_QUEUES; j++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          offer_enqueues(claim_queue(s, j), 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(4000);
+    wait_spills(1000);
+    host.read_latency = 40;
+    drain(6000);
   endtask
 
   // ---------------------------------------------------------------------------
