@@ -67,7 +67,7 @@
       "tests/cases/codel_trace.mem"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 18,
+    "seconds": 19,
     "plusargs": [
       "+test=workload",
       "+test=refill",
