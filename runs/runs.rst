@@ -744,5 +744,18 @@ fullest at 65.8%, M5 at 44.9% with the denser straps) and the stage ends at
 added 7 buffers and 3 hold buffers, and took the slice from -41.6 ps to
 +0.19 ps on the router's parasitics.
 
-Detailed routing runs on 12 threads.
+Detailed routing took 53 min on 12 threads (peak 30.5 GB, 770,211 um of
+wire) and ended with no violations, where S10 took 2 h 26 min on 8 threads
+and kept one M1 marker. Its first iteration left 37,774 violations, mostly
+end-of-line keep-out on M2 and spacing on M3, and the second 8,454.
+
+The ECO's first session read the extracted wires as setup -48.8 ps at SS
+(TNS -5.44 ns, 459 endpoints, the worst at ``u_refill.entry_sequence[1]``)
+and hold +3.6 ps. Swapping 154 cells to a faster threshold voltage gave
++5.6 ps on the repair's own parasitics; the slew step found 24 pins over
+300 ps and swapped 7 drivers, leaving one, and the hold step found nothing
+to do (161 swaps in all).
+
+.. image:: slice_s11_routed.png
+   :width: 300
 
