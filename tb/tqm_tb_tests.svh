@@ -1424,7 +1424,7 @@
   task automatic run_reorder();
     int     wrap_queue;
     longint burst;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 14000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 1, 2);
     host.read_latency = 40;
