@@ -67,7 +67,7 @@
       "tests/cases/codel_trace.mem"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 19,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=refill",
