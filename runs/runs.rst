@@ -46,8 +46,9 @@ T8    parma_tqm    ee1b214 (cb902e8), flow          global    -38.3    -1.08    
                                                     (detailed
                                                     route
                                                     stopped)
-S11   tqm_slice    ee1b214 (cb902e8), flow f74beed  global    +0.19    0          +6.9   0        --   75.7k / 89.6k  149.5 x 193.05
-                                                    route
+S11   tqm_slice    ee1b214 (cb902e8), flow f74beed  routed,   +5.6     0          +1.2   0        0    75.7k / 89.6k  149.5 x 193.05
+                                                    ECO,
+                                                    sign-off
 ===== ============ ================================ ========= ======== ========== ====== ======== ==== ============== ==============
 
 Cells are given as synthesised / placed; n/r means the figure was not
@@ -758,4 +759,33 @@ to do (161 swaps in all).
 
 .. image:: slice_s11_routed.png
    :width: 300
+
+Sign-off of S11 (``signoff run signoff/tqm_slice.toml -j 6 --record``,
+working checkout at commit f4b09aa, whose design and flow are those of
+f74beed, while the bench's new cases were being committed; 45 min beside the
+top's placement and global route) failed only on the pending rows of S10's four misses, each with
+``nothing fails under the pending row``:
+
+======================== ========================================================
+check                    result
+======================== ========================================================
+slack                    pass: setup +5.6 ps at SS, hold +1.2 ps at FF (+10.1 ps
+                         at TT, +20.8 ps at SS)
+electrical               pass: no pin over the slew limit, the worst 303 ps at
+                         SS and 279 ps at FF (S10: 36 and 47 pins, up to 383 ps)
+ir                       pass: 0.40% (2.79 mV) against 0.5% (S10: 0.85% on VSS)
+routing, drc             pass: no marker (S10: one M1 marker); DRC deck on 60
+                         of 300 windows, 37,648 markers in the 15 rules that
+                         stock blocks break too
+rtl                      pass: every register pairs by name; 1 of 35,139
+                         compare points (``u_dequeue.u_law.s5_part_high[14]``)
+                         rests on 20,000 random cycles
+mutants                  pass (90% and 90%): survivors 0, 2, 23, 92 and 98
+the other 18 checks      pass; record wrote 17 figures to ``runs/signoff.csv``
+======================== ========================================================
+
+The four rows were removed from ``signoff/pending``; the whole run has not
+been repeated since, so S11 has no SIGNOFF PASS line yet. The SLVT share of
+the final database is 21.5% (19,289 of 89,600 cells) and the scan shift
+check passes on its 26 chains, the longest 427 flip-flops.
 
