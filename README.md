@@ -20,17 +20,15 @@ plan's RTL freeze section); the one change since, cb902e8, makes the slice's
 simulation checks wait for a first reset and leaves the netlist
 byte-identical.
 
-The slice (`tqm_slice`, run S10: flow of commit 1bc6da1, its routed ECO of
-fe9a452) had a whole sign-off run (`make signoff-slice THREADS=4`, working
-checkout at fe9a452, 81 min): 24 checks pass, slack among them (setup
-+5.6 ps at SS, hold +2.5 ps at FF). Open are electrical (36 pins over the
-slew limit at SS, worst 383 ps, from long wires), ir (0.70% on VDD and 0.85%
-on VSS against 0.5%, at clock buffers beside the macros), routing (one M1
-spacing marker) and rtl (register names of the queue state's arrays). The
-rtl miss is answered from commit 509fb40 on: the slice's synthesis renames
-those registers, and the rtl check passes on S10's netlist so renamed (run
-alone on the synthesised netlist); S10 itself was built before that step.
-`runs/signoff.csv` still holds S9's slice figures.
+The slice (`tqm_slice`, run S11: flow of commit f74beed, rebuilt from
+synthesis) had a whole sign-off run (`signoff run signoff/tqm_slice.toml -j 6
+--record`, working checkout at f4b09aa, 45 min) in which every check passed
+but for four pending rows of run S10 that it no longer needed: slack (setup
++5.6 ps at SS, hold +1.2 ps at FF), electrical (no pin over the slew limit,
+worst 303 ps), ir (0.40% against 0.5%), routing (no marker) and rtl (every
+register pairs by name). Those rows are removed; the whole run has not been
+repeated since, so the slice has no SIGNOFF PASS line yet. Its figures are
+in `runs/signoff.csv`.
 
 The top (`parma_tqm`) was last signed off as run T7, on S9's views (commit
 2c59d10): setup met at SS, TT and FF; open were hold (-16.9 ps at FF on 65
