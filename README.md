@@ -58,23 +58,23 @@ at a time for memory.
 | enqueues per 1,000 cycles, one slice | (1,000) | 1,000 | bench `single_slice`, T7 sign-off at 2c59d10 |
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, T7 sign-off at 2c59d10 |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, T7 sign-off at 2c59d10 |
-| mutants caught, top draw, all / control | 85% / 70% | 27 of 30 / 18 of 20 | CI, 2c59d10 |
-| mutants caught, slice draw | 85% / 70% | passes, survivors 0, 2 and 23 | S10 sign-off, fe9a452 |
-| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S9 sign-off |
-| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S10 sign-off |
-| slice hold, routed | 0 | met (+2.5 ps at FF) | S10 sign-off |
+| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | mutants check at 42c6572 |
+| mutants caught, slice draw | 85% / 70% | 90% / 90%, survivors 0, 2, 23, 92 and 98 | S11 sign-off |
+| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
+| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
+| slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
 | top setup and hold, routed | 0 | setup met at SS, TT and FF; hold -16.9 ps at FF (65 endpoints), -6.0 ps at TT (3) | T7 sign-off |
 | top routing and DRC | 0 | not known: the sign-off output was lost before these were read | T7 sign-off |
-| slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S10 |
+| slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
-| slice logic cells | 72,000 at most | 70,968 | S9 |
-| SLVT share | 28% | slice 21.4%, top 20.3% (final) | S10, T7 |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S10, T7 |
-| slice clock | plan 210 ps, 50 ps skew | clocks check passes | S10 sign-off |
+| slice logic cells | 72,000 at most | 70,968 | S11 sign-off |
+| SLVT share | 28% | slice 21.5%, top 20.3% (final) | S11, T7 |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T7 |
+| slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
 | flat setup and hold | 0 | incomplete: func SS setup +4.0 ps, hold -25.2 ps from the session's path reports before the kernel stopped it | flat timing check, T7 with S9 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.70% VDD, 0.85% VSS (fails), top passes | S10, T7 sign-off |
-| slice power, workload | | 68.2 mW | S10 sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top passes | S11, T7 sign-off |
+| slice power, workload | | 68.2 mW | S11 sign-off |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
