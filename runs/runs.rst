@@ -789,3 +789,40 @@ been repeated since, so S11 has no SIGNOFF PASS line yet. The SLVT share of
 the final database is 21.5% (19,289 of 89,600 cells) and the scan shift
 check passes on its 26 chains, the longest 427 flip-flops.
 
+
+Mutants: the top draw's survivors
+---------------------------------
+
+The top's mutation check (``signoff run signoff/parma_tqm.toml --only
+lock,design,bench,mutants -j 4``, commit ee0a999 with the flow of f74beed,
+20 min) passed with survivors 14, 19 and 27 in the draw of all signals and
+90 and 107 among the control signals. Two bench cases were added for them.
+The codel run now checks the resume window of CoDel's third rule to the
+exact tick, in four queues of every slice, one tick inside and on the first
+tick outside 16 intervals, for both parities of ``drop_next``: it fails on
+a copy of the RTL with survivor 14's bit forced. The reorder run now offers
+a queue's spill claim at eight successive cycles around the read return
+that frees its own ring place (ring capacity 2), and then fills each queue
+without a drop: it fails on a copy with survivor 107's term forced, with 4
+tail drops more per queue. A second run of the check (-j 3, 22 min) caught
+28 of 30 and 19 of 20. Three survivors are left, and no test was found for
+them:
+
+* 19 inverts the clock into write-buffer entry 4's clock gate. The entry
+  then loads half a cycle early, with the values that the next rising edge
+  would give, and only while its valid bit is clear, which every reader
+  checks. A copy with the gate inverted in every slice gave the same figures
+  as the RTL in all twelve runs. It is a timing fault, which static timing
+  would show and a zero-delay simulation cannot.
+* 27 is bit 16 of queue 53's view in the refill pick, which the mutated
+  netlist shows to be ``being_read[1]`` (the check's note names
+  ``reserve_sequence``). That term of the reservation can never decide it:
+  ``being_read`` of 2 means all eight head places are taken, and then
+  neither free-place condition holds. A copy that printed each time the term
+  would have mattered printed nothing in the twelve runs.
+* 90 changes the order in which the write buffer and the refill buffer
+  drain into bank 1, which the specification leaves free; data and latency
+  are unchanged.
+
+The same analysis found the ``!reading_two`` term of refill eligibility
+redundant in the same way, which matches the slice draw's survivor 2.
