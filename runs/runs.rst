@@ -826,3 +826,30 @@ them:
 
 The same analysis found the ``!reading_two`` term of refill eligibility
 redundant in the same way, which matches the slice draw's survivor 2.
+
+T9: the top on S11's views
+--------------------------
+
+T9 rebuilt the top from synthesis (same RTL as T7 and T8) on the views
+written from S11's final database, one session a corner, with the top's
+flow of commit ed41907 (the detailed route now writes a report after each
+iteration).
+
+================================ ================== ==================
+stage                            setup WNS, SS      hold WNS
+================================ ================== ==================
+detailed placement               -1.5 ps            --
+clock tree (estimate)            +3.6 ps            -13.9 ps
+global route, shared stage       -41.8 ps (TNS      -14.0 ps
+                                 -0.59 ns)
+global route, after hold repair  -41.8 ps (TNS      -9.9 ps
+                                 -0.59 ns)
+================================ ================== ==================
+
+Global routing took 10 minutes without overflow (M3 the fullest at 39.1%).
+The hold left after the clock tree runs, as in T8, from the AXI inputs into
+the north band's ``writes_outstanding`` and ``reads_outstanding``
+registers. Unlike T8, the hold repair on the router's parasitics put in no
+buffer: it found 395 endpoints at -14.0 ps and stopped with 'Unable to
+repair all hold checks within margin' (RSZ-0064), so those endpoints are
+left to the routed ECO.
