@@ -1369,11 +1369,12 @@
 
   // ---------------------------------------------------------------------------
   // Finding 3 of the design review: head places freed while a spill write is outstanding.
-  // No move may overtake the burst in flight or deliver its entries twice.
+  // No move may overtake the burst in flight or deliver its entries twice. Then a ring
+  // filled to a capacity above 128 bursts.
 
   task automatic run_spill();
     longint writes_before;
-    watchdog_cycles = 5000;
+    watchdog_cycles = 9000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 1, 2);
     host.read_latency = 40;
@@ -1414,6 +1415,40 @@
     host.write_latency = 30;
     drain(2000);
     check_counters(1);
+    deep_ring_limit();
+    check_counters(1);
+  endtask
+
+  // A ring of 256 bursts with RING_CAPACITY 140, filled by one low-numbered queue. The
+  // capacity is reached with more than 128 bursts committed, so every bit of the held count
+  // takes part in the full check. The queue holds 8 + 140 x 4 + 8 entries, and the eight
+  // enqueues after those are dropped. A queue refills at most two bursts a round trip, so
+  // the reads are answered quickly to keep the drain short.
+  localparam int DEEP_CAPACITY = 140;
+  localparam int DEEP_EXTRA = 8;
+
+  task automatic deep_ring_limit();
+    int deep_queue;
+    deep_queue = (2 << LQID_W) | 9;
+    wait_axi_quiet(1000);
+    apb_write(REG_CTRL, 0);
+    apb_write(REG_RING_LOG, 8);
+    apb_write(REG_RING_CAPACITY, DEEP_CAPACITY);
+    apb_write(REG_CTRL, 1);
+    host.ring_log = 8;
+    host.write_latency = 30;
+    host.read_latency = 4;
+    host.read_jitter = 0;
+    wait_cycles(16);
+
+    // fill head, ring and tail, then offer the enqueues that find no room
+    offer_enqueues(deep_queue, 2 * WINDOW_SLOTS + DEEP_CAPACITY * BURST_ENTRIES, 1);
+    wait_enqueues_taken(1500);
+    wait_spills(1000);
+    offer_enqueues(deep_queue, DEEP_EXTRA, 1);
+    wait_enqueues_taken(200);
+    sb.expect_tail_drops(deep_queue, DEEP_EXTRA);
+    drain(3000);
   endtask
 
   // ---------------------------------------------------------------------------
