@@ -1370,11 +1370,11 @@
   // ---------------------------------------------------------------------------
   // Finding 3 of the design review: head places freed while a spill write is outstanding.
   // No move may overtake the burst in flight or deliver its entries twice. Then a ring
-  // filled to a capacity above 128 bursts.
+  // filled to a capacity above 128 bursts, and spill claims that meet dequeues.
 
   task automatic run_spill();
     longint writes_before;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 1, 2);
     host.read_latency = 40;
@@ -1416,6 +1416,7 @@
     drain(2000);
     check_counters(1);
     deep_ring_limit();
+    claim_meets_dequeue();
     check_counters(1);
   endtask
 
@@ -1448,6 +1449,70 @@
     offer_enqueues(deep_queue, DEEP_EXTRA, 1);
     wait_enqueues_taken(200);
     sb.expect_tail_drops(deep_queue, DEEP_EXTRA);
+    drain(3000);
+  endtask
+
+  // A spill claim that meets a dequeue of its own queue. Queue X of every slice has a full
+  // head window, a full tail window with an empty ring, and a ninth tail entry waiting, so
+  // a dequeue of X lets a move go, and a claim of X may go only while the head is full after
+  // that cycle's dequeue. Claims are held back by a full spill tracker: a filler queue F has
+  // 32 bursts waiting for slow write responses, and F's first response lets the claim of X
+  // through. The dequeue of X is offered at eight successive cycles around that response,
+  // one slice each, so one of them falls in the claim's cycle. A claim and a move of one
+  // tail in one cycle would deliver an entry twice and lose another.
+  localparam int MEET_LATENCY = 320;
+
+  task automatic claim_meets_dequeue();
+    bit     planned [NUM_SLICES];
+    int     left;
+    longint due;
+    longint last;
+    wait_axi_quiet(1000);
+    host.write_latency = MEET_LATENCY;
+    host.write_jitter = 0;
+
+    // full head windows of X
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        offer_enqueues((s << LQID_W) | 21, 1, 1);
+      end
+    end
+
+    // one slice after another: the filler's bursts, then the tail of X and its waiting entry
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      offer_enqueues((s << LQID_W) | 20, WINDOW_SLOTS + SPILL_DEPTH * BURST_ENTRIES, 1);
+      offer_enqueues((s << LQID_W) | 21, WINDOW_SLOTS + 1, 1);
+    end
+
+    // the dequeue of X against the filler's first write response
+    left = NUM_SLICES;
+    last = cycle + 4000;
+    while (left > 0 && cycle < last) begin
+      @(posedge clk);
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        if (!planned[s] && host.responses_pending[s].size() > 0) begin
+          due = cycle + host.responses_pending[s][0].due - host.cycle + s - 3;
+          deq_exactly(due, (s << LQID_W) | 21);
+          planned[s] = 1;
+          left--;
+        end
+      end
+    end
+    last = cycle + MEET_LATENCY + 16;
+
+    // The enqueue port stalls behind the waiting entries, so only dequeues are checked.
+    while (deq_at.size() > 0) begin
+      @(posedge clk);
+      if (deq_req_valid && !deq_req_ready) begin
+        report_error("claim and dequeue: a dequeue was not accepted in its cycle");
+      end
+      if (cycle > last) begin
+        report_error("claim and dequeue: dequeues left unsent");
+        deq_at.delete();
+      end
+    end
+    wait_enqueues_taken(2000);
+    host.write_latency = 30;
     drain(3000);
   endtask
 
