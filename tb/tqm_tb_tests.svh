@@ -1420,12 +1420,13 @@
     check_counters(1);
   endtask
 
-  // A ring of 256 bursts with RING_CAPACITY 140, filled by one low-numbered queue. The
-  // capacity is reached with more than 128 bursts committed, so every bit of the held count
-  // takes part in the full check. The queue holds 8 + 140 x 4 + 8 entries, and the eight
-  // enqueues after those are dropped. A queue refills at most two bursts a round trip, so
-  // the reads are answered quickly to keep the drain short.
-  localparam int DEEP_CAPACITY = 140;
+  // A ring of 256 bursts with RING_CAPACITY 150, filled by one low-numbered queue. Write
+  // responses come back in 30 cycles, so the capacity is reached with more than 128 bursts
+  // committed, and every bit of the held count takes part in the full check. The queue
+  // holds 8 + 150 x 4 + 8 entries, and the eight enqueues after those are dropped. A queue
+  // refills at most two bursts a round trip, so the reads are answered quickly to keep the
+  // drain short.
+  localparam int DEEP_CAPACITY = 150;
   localparam int DEEP_EXTRA = 8;
 
   task automatic deep_ring_limit();
@@ -1438,6 +1439,7 @@
     apb_write(REG_CTRL, 1);
     host.ring_log = 8;
     host.write_latency = 30;
+    host.write_jitter = 0;
     host.read_latency = 4;
     host.read_jitter = 0;
     wait_cycles(16);
@@ -2011,7 +2013,7 @@
     int qid;
     int paired;
     int full_queue;
-    watchdog_cycles = 10000;
+    watchdog_cycles = 16000;
     ring_bursts = 3;
     per_queue = WINDOW_SLOTS + ring_bursts * BURST_ENTRIES + 3;
     start_up();
@@ -2146,5 +2148,9 @@
     sb.expect_tail_drops(full_queue, 4 * BURST_ENTRIES + 24);
     wait_spills(1000);
     drain(2000);
+
+    // The slice's sign-off does not run spill, so the spill run's last two cases run here too.
+    deep_ring_limit();
+    claim_meets_dequeue();
     check_counters(1);
   endtask
