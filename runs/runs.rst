@@ -853,3 +853,9 @@ registers. Unlike T8, the hold repair on the router's parasitics put in no
 buffer: it found 395 endpoints at -14.0 ps and stopped with 'Unable to
 repair all hold checks within margin' (RSZ-0064), so those endpoints are
 left to the routed ECO.
+
+Detailed routing took 45 min on 10 threads (peak 40.9 GB, 1,914,635 um of
+wire) and ended with no violations. Its first iteration took 17 min and left
+18,207 violations, about as many as T8's first (18,544), which had taken
+55 min on 6 threads while S10's sign-off ran beside it; the violations
+after each later iteration were 54, 9, 9 and 0.
