@@ -237,7 +237,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
-	@$(call stage,$@,$^,,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
+	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
 .PHONY: top-cts top-groute top-droute top-eco top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
