@@ -21,14 +21,12 @@ simulation checks wait for a first reset and leaves the netlist
 byte-identical.
 
 The slice (`tqm_slice`, run S11: flow of commit f74beed, rebuilt from
-synthesis) had a whole sign-off run (`signoff run signoff/tqm_slice.toml -j 6
---record`, working checkout at f4b09aa, 45 min) in which every check passed
-but for four pending rows of run S10 that it no longer needed: slack (setup
-+5.6 ps at SS, hold +1.2 ps at FF), electrical (no pin over the slew limit,
-worst 303 ps), ir (0.40% against 0.5%), routing (no marker) and rtl (every
-register pairs by name). Those rows are removed; the whole run has not been
-repeated since, so the slice has no SIGNOFF PASS line yet. Its figures are
-in `runs/signoff.csv`.
+synthesis) is signed off: `signoff run signoff/tqm_slice.toml -j 6` at
+commit 7ffe06a ended `SIGNOFF PASS tqm_slice` (28 checks pass, 6 not
+applicable). Setup is +5.6 ps at SS and hold +1.2 ps at FF, no pin is over
+the slew limit (worst 303 ps), the static drop is 0.40% against 0.5%, and
+routing and DRC have no marker. Its figures are in `runs/signoff.csv` (from
+the run before, on the same databases, with `--record`).
 
 The top (`parma_tqm`) was last signed off as run T7, on S9's views (commit
 2c59d10): setup met at SS, TT and FF; open were hold (-16.9 ps at FF on 65
@@ -59,7 +57,7 @@ at a time for memory.
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, T7 sign-off at 2c59d10 |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, T7 sign-off at 2c59d10 |
 | mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | mutants check at 42c6572 |
-| mutants caught, slice draw | 85% / 70% | 90% / 90%, survivors 0, 2, 23, 92 and 98 | S11 sign-off |
+| mutants caught, slice draw | 85% / 70% | 93% / 95%, survivors 0, 2 and 92 | S11 sign-off at 7ffe06a |
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
