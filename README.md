@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T7](runs/top_t7_routed.png)
+![Routed top, run T9](runs/top_t9_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -28,17 +28,16 @@ the slew limit (worst 303 ps), the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker. Its figures are in `runs/signoff.csv` (from
 the run before, on the same databases, with `--record`).
 
-The top (`parma_tqm`) was last signed off as run T7, on S9's views (commit
-2c59d10): setup met at SS, TT and FF; open were hold (-16.9 ps at FF on 65
-endpoints), electrical (292 slew pins), clocks (clock pin slew 174.9 ps on 3
-pins) and levels; its routing, DRC and record results were lost with the
-build folder before they were read. T8 rebuilds the top on S10's views with
-a second hold repair at the end of global route (commit ed41907): that stage
-ends at setup -38.3 ps and hold -8.8 ps on the router's parasitics (T7:
--31.8 ps and -15.4 ps). T8's detailed routing was stopped in its second
-iteration (the first took 55 min on 6 threads and left 18,544 violations;
-12,016 remained at half of the second), so T8 has no routed database, ECO,
-GDS or sign-off (see `runs/runs.rst`, T8).
+The top (`parma_tqm`, run T9) was rebuilt from synthesis on S11's views
+and taken to GDS with the flow of commit 7ffe06a: detailed routing ended
+with no violations (45 min on 10 threads), and after the routed ECO setup
+reads -11.1 ps at SS on 4 endpoints in the north band and 22 hold endpoints
+stay under the ECO's 2 ps margin, on the ECO's own extraction; 552 pins are
+over 300 ps of slew. Threshold-voltage swaps alone do not close it. A
+sign-off run of T9 without drc and mutants was started; see
+`runs/runs.rst`, T9, for what it read. The last top sign-off with figures
+is T7 (S9's views): setup met, hold -16.9 ps at FF on 65 endpoints, 292
+slew pins.
 
 Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
 was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
@@ -61,13 +60,13 @@ at a time for memory.
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
-| top setup and hold, routed | 0 | setup met at SS, TT and FF; hold -16.9 ps at FF (65 endpoints), -6.0 ps at TT (3) | T7 sign-off |
-| top routing and DRC | 0 | not known: the sign-off output was lost before these were read | T7 sign-off |
+| top setup and hold, routed | 0 | T9 after its ECO, ECO's extraction: setup -11.1 ps at SS (4 endpoints), 22 hold endpoints under 2 ps; T7 sign-off: setup met, hold -16.9 ps at FF (65 endpoints) | T9 ECO, T7 sign-off |
+| top routing and DRC | 0 | detailed routing ends with no violations; DRC not run at sign-off | T9 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 70,968 | S11 sign-off |
-| SLVT share | 28% | slice 21.5%, top 20.3% (final) | S11, T7 |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T7 |
+| SLVT share | 28% | slice 21.5%, top 18.5% (final) | S11, T9 |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
 | flat setup and hold | 0 | incomplete: func SS setup +4.0 ps, hold -25.2 ps from the session's path reports before the kernel stopped it | flat timing check, T7 with S9 |
