@@ -29,7 +29,7 @@ routing and DRC have no marker. Its figures are in `runs/signoff.csv` (from
 the run before, on the same databases, with `--record`).
 
 The top (`parma_tqm`, run T9) was rebuilt from synthesis on S11's views
-and taken to GDS with the flow of commit 7ffe06a: detailed routing ended
+and taken to GDS with the flow of commit f74beed: detailed routing ended
 with no violations (45 min on 10 threads), and after the routed ECO setup
 reads -11.1 ps at SS on 4 endpoints in the north band and 22 hold endpoints
 stay under the ECO's 2 ps margin, on the ECO's own extraction; 552 pins are
