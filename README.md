@@ -34,8 +34,9 @@ with no violations (45 min on 10 threads), and after the routed ECO setup
 reads -11.1 ps at SS on 4 endpoints in the north band and 22 hold endpoints
 stay under the ECO's 2 ps margin, on the ECO's own extraction; 552 pins are
 over 300 ps of slew. Threshold-voltage swaps alone do not close it. A
-sign-off run of T9 without drc and mutants was started; see
-`runs/runs.rst`, T9, for what it read. The last top sign-off with figures
+sign-off run of T9 without drc and mutants read setup -12.0 ps at SS on 3
+endpoints and hold -2.9 ps at FF on 5, and was stopped before its
+electrical, ir, clocks, routing and levels checks reported. The last top sign-off with figures
 is T7 (S9's views): setup met, hold -16.9 ps at FF on 65 endpoints, 292
 slew pins.
 
@@ -60,7 +61,7 @@ at a time for memory.
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
-| top setup and hold, routed | 0 | T9 after its ECO, ECO's extraction: setup -11.1 ps at SS (4 endpoints), 22 hold endpoints under 2 ps; T7 sign-off: setup met, hold -16.9 ps at FF (65 endpoints) | T9 ECO, T7 sign-off |
+| top setup and hold, routed | 0 | setup -12.0 ps at SS (3 endpoints), hold -2.9 ps at FF (5 endpoints) | T9 sign-off run, slack check |
 | top routing and DRC | 0 | detailed routing ends with no violations; DRC not run at sign-off | T9 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
