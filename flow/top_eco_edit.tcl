@@ -101,6 +101,11 @@ puts "top_eco: $clock_fixes register clock pins given a buffer of their own"
 # The limit is the kit's 320 ps; the margin covers the difference between
 # this extraction and sign-off's own.
 set_max_transition 320 [current_design]
+# The new nets carry no parasitics in this session, and on T10's first
+# route repair had chosen HB1xp67 delay cells as repeaters on the long
+# scan and enqueue wires into the slices (1.6 ns of slew, -146 ps of setup
+# once routed). Delay cells are kept from every repair but hold's.
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 5 -cap_margin 10
 
 # Repair leaves two kinds of net over the limit (T10's first try): the scan
@@ -231,6 +236,7 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap -sequence unbuffer,sizeup,sw
   -max_buffer_percent 1
 
 # hold
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 4 -setup_margin 5 -max_buffer_percent 1
 
 # A miss that the repair leaves (RSZ-0064) gets a delay cell at its
@@ -270,7 +276,23 @@ foreach inst [$block getInsts] {
   incr free
 }
 puts "top_eco: $free cells new or resized, [llength $held] held"
+set wanted [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_inst [$inst getName]]} {
+    dict set wanted [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
+# how far legalisation took the new cells from where the repairs put them
+set moves {}
+dict for {name xy} $wanted {
+  lassign $xy x0 y0
+  lassign [[$block findInst $name] getLocation] x y
+  lappend moves [list [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] $name]
+}
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 4] {
+  puts "top_eco: new cell [lindex $move 1] moved [lindex $move 0] um in legalisation"
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }

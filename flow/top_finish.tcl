@@ -10,6 +10,22 @@ read_sdc constraints/parma_tqm.sdc
 # The guides are those of the database: the first session's global router
 # wrote new ones for the changed nets.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Routing only the changed nets among the kept wires stopped after 20
+# minutes on T10's first try, at 90% of the first iteration, with DRT-1231
+# (the scan enable pin of a station register, on a net that the ECO had not
+# touched, had no access point among the wires around it); that iteration
+# reroutes every net anyway. So every signal wire is removed and the whole
+# top is routed again from its guides, which T9 took 45 minutes to do.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "top_finish: wires of $cleared nets removed"
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
