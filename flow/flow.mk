@@ -233,25 +233,17 @@ $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call TOP_STAGE,6_4_eco,eco.tcl) && $(call TOP_STAGE,6_4_eco_apply,eco_apply.tcl))
 
-# The top's threshold-voltage ECO leaves misses that need new and larger
-# cells: a second ECO adds them on the routed database, routes the changed
-# nets and fills (run T10). The ECO's SPEF comes from the same stage as its
-# database.
-$(TOP_DIR)/6_5_eco.odb: $(TOP_DIR)/6_4_eco.odb FORCE
-	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_eco_edit.tcl,,$(call TOP_STAGE,6_5_eco,top_eco_edit.tcl))
-
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_5_eco.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_finish.tcl,,$(call TOP_STAGE,6_final,top_finish.tcl))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
+	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-eco top-eco-edit top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
 top-eco: $(TOP_DIR)/6_4_eco.odb
-top-eco-edit: $(TOP_DIR)/6_5_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
