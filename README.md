@@ -33,17 +33,31 @@ and taken to GDS with the flow of commit f74beed: detailed routing ended
 with no violations (45 min on 10 threads), and after the routed ECO setup
 reads -11.1 ps at SS on 4 endpoints in the north band and 22 hold endpoints
 stay under the ECO's 2 ps margin, on the ECO's own extraction; 552 pins are
-over 300 ps of slew. Threshold-voltage swaps alone do not close it. A
+over 300 ps of slew. Threshold-voltage swaps alone do not close it. An
+ECO that adds and resizes cells on the routed top (run T10, scripts at
+commit 0b7cda4) routed with no violations but read setup -150.9 ps at SS
+and about 85 slew pins on its own extraction, because it judged its new
+repeaters on nets without parasitics; it is not in the flow, and the top's
+final database is T9's again. A
 sign-off run of T9 without drc and mutants read setup -12.0 ps at SS on 3
 endpoints and hold -2.9 ps at FF on 5, and was stopped before its
-electrical, ir, clocks, routing and levels checks reported. The last top sign-off with figures
+electrical, ir, clocks, routing and levels checks reported. A second sign-off run of T9 (`--only` slack, clocks, electrical, ir,
+routing, antenna, parasitics, sdc, constrained, exceptions and levels, at
+commit 425f0b1, out `build/signoff/parma_tqm_t9b`) read the same slack,
+clock pin slew 137.6 ps at TT on 2 pins (60 ps), 50 slew pins and 1
+capacitance pin at SS, and passed routing, ir, levels, parasitics, sdc,
+constrained and exceptions (the port-register skew items of clocks pass
+too). DRC, record and the clock insertion check have not run on T9. The last top sign-off with figures
 is T7 (S9's views): setup met, hold -16.9 ps at FF on 65 endpoints, 292
 slew pins.
 
-Flat timing on T7 with S9 (CRPR on) is not complete: the func SS session
-was stopped by the kernel at 27.5 GB, after its path reports (setup +4.0 ps
-inside slice 0, hold -25.2 ps from `deq_rsp_ready` into the dequeue port) and
-before its per-port summary; the other sessions were not run. The clock
+Flat timing (CRPR on) has run in all four sessions on T9 with S11 (checkout at c7988e8)
+(`make check-flat-timing`, 15 to 19 minutes and about 31 GB each; see
+`runs/runs.rst`, flat timing of T9): func SS setup -4.9 ps on the AXI read
+data path that T9's sign-off also read, hold -13.7 ps (func FF) and -9.9 ps
+(shift FF) from `deq_req_qid[0]` into the dequeue port, a port budget counted
+from the flat mean clock arrival, whose reference register lies in a slice.
+Every slice pin has positive slack in all eight contexts. The clock
 insertion check has not run on routed data. `make signoff` has not run in one
 go from a clean checkout: each level's stages were built by the committed
 scripts in the working checkout, and the sign-off runs were started there one
@@ -70,7 +84,7 @@ at a time for memory.
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
-| flat setup and hold | 0 | incomplete: func SS setup +4.0 ps, hold -25.2 ps from the session's path reports before the kernel stopped it | flat timing check, T7 with S9 |
+| flat setup and hold | 0 | func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top passes | S11, T7 sign-off |
 | slice power, workload | | 68.2 mW | S11 sign-off |
 
