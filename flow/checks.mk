@@ -45,11 +45,13 @@ FLAT_SLICE_SPEFS   ?= $(FLAT_DIR)/tqm_slice.spef
 FLAT_ENV = THREADS=$(THREADS) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEFS="$(FLAT_SLICE_SPEFS)"
 
-$(FLAT_DIR)/parma_tqm.spef: $(CHECK_TOP_DB)
-	cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@
+# An extraction runs again when its database's content changes, not its date
+# (the stage macro of flow.mk).
+$(FLAT_DIR)/parma_tqm.spef: $(CHECK_TOP_DB) FORCE
+	@$(call stage,$@,$<,,cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@)
 
-$(FLAT_DIR)/tqm_slice.spef: $(CHECK_SLICE_DB)
-	cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@
+$(FLAT_DIR)/tqm_slice.spef: $(CHECK_SLICE_DB) FORCE
+	@$(call stage,$@,$<,,cd $(CHECKS_ROOT) && THREADS=$(THREADS) scripts/flat_timing.sh extract $< $@)
 
 check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEFS)
 	$(call CHECK_LOG,$(FLAT_ENV) scripts/flat_timing.sh timing $(FLAT_DIR),flat_timing)
