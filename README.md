@@ -28,28 +28,30 @@ the slew limit (worst 303 ps), the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker. Its figures are in `runs/signoff.csv` (from
 the run before, on the same databases, with `--record`).
 
-The top (`parma_tqm`, run T9) was rebuilt from synthesis on S11's views
-and taken to GDS with the flow of commit f74beed: detailed routing ended
-with no violations (45 min on 10 threads), and after the routed ECO setup
-reads -11.1 ps at SS on 4 endpoints in the north band and 22 hold endpoints
-stay under the ECO's 2 ps margin, on the ECO's own extraction; 552 pins are
-over 300 ps of slew. Threshold-voltage swaps alone do not close it. An
-ECO that adds and resizes cells on the routed top (run T10, scripts at
-commit 0b7cda4) routed with no violations but read setup -150.9 ps at SS
-and about 85 slew pins on its own extraction, because it judged its new
-repeaters on nets without parasitics; it is not in the flow, and the top's
-final database is T9's again. A
-sign-off run of T9 without drc and mutants read setup -12.0 ps at SS on 3
-endpoints and hold -2.9 ps at FF on 5, and was stopped before its
-electrical, ir, clocks, routing and levels checks reported. A second sign-off run of T9 (`--only` slack, clocks, electrical, ir,
-routing, antenna, parasitics, sdc, constrained, exceptions and levels, at
-commit 425f0b1, out `build/signoff/parma_tqm_t9b`) read the same slack,
-clock pin slew 137.6 ps at TT on 2 pins (60 ps), 50 slew pins and 1
-capacitance pin at SS, and passed routing, ir, levels, parasitics, sdc,
-constrained and exceptions (the port-register skew items of clocks pass
-too). DRC, record and the clock insertion check have not run on T9. The last top sign-off with figures
-is T7 (S9's views): setup met, hold -16.9 ps at FF on 65 endpoints, 292
-slew pins.
+The top (`parma_tqm`) is run T11: T9's routed database (rebuilt from
+synthesis on S11's views with the flow of commit f74beed; detailed routing
+with no violations in 45 min on 10 threads) with the routed ECO of commit
+c0de38b, which swaps threshold voltages only, so every wire stays as routed.
+Beyond T9's swaps it takes three HB4 delay cells of the AXI read-data
+inputs to LVT and the north band head gate's clock feed to LVT. Its
+sign-off run (`--only` slack, clocks and electrical, `-j 8`, out
+`build/signoff/parma_tqm_t11`) reads setup met at SS, TT and FF in both
+modes (worst +1.2 ps at SS, the head gate's enable; T9 read -12.0 ps on
+`axi_rdata[238]` into `skid[238]`) and hold -3.2 ps at FF on 5 endpoints
+(`enq_qid[8]` into `u_enq_port.head_slice[0]`, and four slice-4 outputs into
+station 2's `rsp_desc`), paths whose cells are all RVT already, so only new
+delay cells, and a new detailed route, can mend them. Its electrical and
+clock pin slew misses are T9's (50 pins over 320 ps at SS, 1 capacitance
+pin; 2 clock pins at 137.6 ps at TT, each hung on an inner net of its
+station tree). An ECO that added and resized cells (run T10, scripts at
+commit 0b7cda4) routed with no violations but read setup -150.9 ps, because
+it judged its new repeaters on nets without parasitics; it is not in the
+flow. T9's second sign-off run (at commit 425f0b1, out
+`build/signoff/parma_tqm_t9b`) passed routing, ir, levels, parasitics, sdc,
+constrained and exceptions, and the port-register skew items of clocks; T11
+changes no wire and four cells' threshold voltages. DRC was started on T11
+(`--only drc`, out `build/signoff/parma_tqm_t11_drc`); record has not run on
+T9 or T11. The last top sign-off with every check is T7 (S9's views).
 
 Flat timing (CRPR on) has run in all four sessions on T9 with S11 (checkout at c7988e8)
 (`make check-flat-timing`, 15 to 19 minutes and about 31 GB each; see
@@ -58,7 +60,12 @@ data path that T9's sign-off also read, hold -13.7 ps (func FF) and -9.9 ps
 (shift FF) from `deq_req_qid[0]` into the dequeue port, a port budget counted
 from the flat mean clock arrival, whose reference register lies in a slice.
 Every slice pin has positive slack in all eight contexts. The clock
-insertion check has not run on routed data. `make signoff` has not run in one
+insertion check ran on routed data (T9 with S11, flat at SS, func; see
+`runs/runs.rst`, clock insertion of T9 with S11, routed) and fails:
+insertion 878.9 ps against 590 ps and skew 130.4 ps against 100 ps. The
+top's clock trunk brings the clock to the slices' clock pins at 565 to 601
+ps, where the plan budgets 357 ps; no ECO can close that, it needs a faster
+trunk. `make signoff` has not run in one
 go from a clean checkout: each level's stages were built by the committed
 scripts in the working checkout, and the sign-off runs were started there one
 at a time for memory.
@@ -75,7 +82,7 @@ at a time for memory.
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
-| top setup and hold, routed | 0 | setup -12.0 ps at SS (3 endpoints), hold -2.9 ps at FF (5 endpoints) | T9 sign-off run, slack check |
+| top setup and hold, routed | 0 | setup met (+1.2 ps at SS), hold -3.2 ps at FF (5 endpoints) | T11 sign-off run, slack check, at c0de38b |
 | top routing and DRC | 0 | detailed routing ends with no violations; DRC not run at sign-off | T9 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
@@ -83,7 +90,7 @@ at a time for memory.
 | SLVT share | 28% | slice 21.5%, top 18.5% (final) | S11, T9 |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | 745 ps and 123 ps after the clock trees, estimated parasitics (fails); not run routed | ca9bd45 |
+| clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at c0de38b's parent |
 | flat setup and hold | 0 | func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top passes | S11, T7 sign-off |
 | slice power, workload | | 68.2 mW | S11 sign-off |
