@@ -50,8 +50,12 @@ flow. T9's second sign-off run (at commit 425f0b1, out
 `build/signoff/parma_tqm_t9b`) passed routing, ir, levels, parasitics, sdc,
 constrained and exceptions, and the port-register skew items of clocks; T11
 changes no wire and four cells' threshold voltages. DRC was started on T11
-(`--only drc`, out `build/signoff/parma_tqm_t11_drc`); record has not run on
-T9 or T11. The last top sign-off with every check is T7 (S9's views).
+(`--only drc`, `-j 4`, out `build/signoff/parma_tqm_t11_drc`) and stopped at
+the session's end after 80 minutes with 306 of its 672 windows done: their
+reports hold about 200,000 markers, most under via enclosure rules
+(V4.M5.AUX.2, V5.M6.AUX.2, V7.M8.AUX.2, V2.M3.AUX.2), counted but not yet
+located, so the top's DRC is open and gave no verdict. Record has not run
+on T9 or T11. The last top sign-off with every check is T7 (S9's views).
 
 Flat timing (CRPR on) has run in all four sessions on T9 with S11 (checkout at c7988e8)
 (`make check-flat-timing`, 15 to 19 minutes and about 31 GB each; see
@@ -84,7 +88,7 @@ at a time for memory.
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
 | top setup and hold, routed | 0 | setup met (+1.2 ps at SS), hold -3.2 ps at FF (5 endpoints) | T11 sign-off run, slack check, at c0de38b |
-| top routing and DRC | 0 | detailed routing ends with no violations; DRC not run at sign-off | T9 |
+| top routing and DRC | 0 | detailed routing ends with no violations, routing check passes (T9); DRC run stopped unfinished after 306 of 672 windows, whose reports hold about 200,000 markers (no verdict) | T9 sign-off; T11 drc run |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 70,968 | S11 sign-off |
