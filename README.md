@@ -95,7 +95,7 @@ at a time for memory.
 | SLVT share | 28% | slice 21.5%, top 18.5% (final) | S11, T9 |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at c0de38b's parent |
+| clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at cb94c43 |
 | flat setup and hold | 0 | T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top passes | S11, T7 sign-off |
 | slice power, workload | | 68.2 mW | S11 sign-off |
