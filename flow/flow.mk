@@ -233,8 +233,10 @@ $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call TOP_STAGE,6_4_eco,eco_top.tcl) && $(call TOP_STAGE,6_4_eco_apply,eco_apply.tcl))
 
+# The top's final stage also replaces the supply vias whose intermediate
+# metal breaks the deck's M6 and M7 width rules (top_pdn_vias.tcl).
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl,,$(call TOP_STAGE,6_final,finish.tcl))
+	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,finish.tcl) && $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
