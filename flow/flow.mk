@@ -233,19 +233,25 @@ $(TOP_DIR)/6_3_droute.odb: $(TOP_DIR)/6_2_groute.odb FORCE
 $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call TOP_STAGE,6_4_eco,eco_top.tcl) && $(call TOP_STAGE,6_4_eco_apply,eco_apply.tcl))
 
-# The top's final stage also replaces the supply vias whose intermediate
-# metal breaks the deck's M6 and M7 width rules (top_pdn_vias.tcl).
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_4_eco.odb FORCE
-	@$(call stage,$@,$< $(TOP_SDC) $(SETUP) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,finish.tcl) && $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
+# The top's patch adds or resizes the few cells that its ECO cannot reach
+# and routes their nets globally; the final stage routes them in detail,
+# fills, and replaces the supply vias whose intermediate metal breaks the
+# deck's M6 and M7 width rules (top_pdn_vias.tcl).
+$(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
+	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_5_patch.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_finish.tcl) && $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-eco top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-patch top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
 top-eco: $(TOP_DIR)/6_4_eco.odb
+top-patch: $(TOP_DIR)/6_5_patch.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -93,6 +93,7 @@ puts "top_pdn_vias: [llength $fewer_rows] vias with an M6 patch over $max_patch 
 # A: as many rows as keep the M6 patch within the limit, centred as before.
 set replaced 0
 set m6_height [dict create]
+set m6_rows [dict create]
 foreach item $fewer_rows {
   lassign $item swire box via point
   set params [$via getViaParams]
@@ -108,11 +109,44 @@ foreach item $fewer_rows {
   odb::dbSBox_destroy $box
   odb::dbSBox_create $swire $new $x $y $type
   incr replaced
+  dict set m6_rows $point $rows
   set height [metal_extent $params $side y]
   if {![dict exists $m6_height $point] || $height > [dict get $m6_height $point]} {
     dict set m6_height $point $height
   }
 }
+
+# The M7-to-M8 via of each such stack takes as many rows: its own M7 patch
+# ends flush with its cuts, and the 11 nm enclosure of V7 on two sides
+# (V7.M7.EN.1) came from the longer M7 patch of the via below, which is now
+# as short as its own 8 rows (T12a's DRC read 173 markers without this).
+set above {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} continue
+      set params [$via getViaParams]
+      set point [$box getViaXY]
+      if {[[$params getBottomLayer] getName] ne "M7" || ![dict exists $m6_rows $point]} continue
+      if {[$params getNumCutRows] > [dict get $m6_rows $point]} {
+        lappend above [list $swire $box $via $point]
+      }
+    }
+  }
+}
+foreach item $above {
+  lassign $item swire box via point
+  set params [$via getViaParams]
+  set rows [dict get $m6_rows $point]
+  $params setNumCutRows $rows
+  set new [new_via "[$via getName]_rows$rows" $params $via]
+  set type [$box getWireShapeType]
+  lassign $point x y
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $new $x $y $type
+  incr replaced
+}
+puts "top_pdn_vias: [llength $above] M7-to-M8 vias above them given as many rows"
 
 # pdngen also draws an M6 rectangle (DRCFILL) over each such stack, which
 # joins its two vias' M6 patches; it takes the height of the new patches.
