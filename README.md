@@ -62,7 +62,10 @@ insertion check ran on routed data (T9 with S11, flat at SS, func; see
 insertion 878.9 ps against 590 ps and skew 130.4 ps against 100 ps. The
 top's clock trunk brings the clock to the slices' clock pins at 565 to 601
 ps, where the plan budgets 357 ps; no ECO can close that, it needs a faster
-trunk. Neither flat timing nor the clock insertion check has run on T12.
+trunk. On T12 only the func FF flat session ran (checkout at ec52b24):
+setup +172.3 ps, hold -16.2 ps at the one endpoint that T12's sign-off reads
+at -1.2 ps (`skid[297]` into `axi_araddr[18]`/SI); the clock insertion check
+has not run on T12.
 `make signoff` has not run in one
 go from a clean checkout: each level's stages were built by the committed
 scripts in the working checkout, and the sign-off runs were started there one
@@ -89,7 +92,7 @@ at a time for memory.
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at cb94c43 |
-| flat setup and hold | 0 | T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52 |
+| flat setup and hold | 0 | T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run). T12: func FF hold -16.2 ps (`skid[297]` into `axi_araddr[18]`/SI; other sessions not run) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52; func FF session on T12 at ec52b24 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top 0.66% | S11, T12 sign-off |
 | slice power, workload | | 68.2 mW | S11 sign-off |
 
