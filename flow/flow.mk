@@ -184,8 +184,9 @@ slice-views: $(SLICE_VIEWS)/tqm_slice.lef $(SLICE_VIEWS)/tqm_slice_SS.lib \
 # ORFS stops at the netlist here, because its database step would need the
 # slice abstract.
 TOP_ORFS := $(TOP_DIR)/orfs/results/asap7/parma_tqm/base
+# $(call TOP_STAGE,LOG,SCRIPT[,ENVIRONMENT])
 TOP_STAGE = cd $(TQM_ROOT) && BUILD_DIR=$(TOP_DIR) FLOW_DIR=$(FLOW_DIR) \
-  EXTRA_LEFS=$(SLICE_VIEWS)/tqm_slice.lef EXTRA_LIBS=$(SLICE_VIEWS)/tqm_slice_CORNER.lib \
+  EXTRA_LEFS=$(SLICE_VIEWS)/tqm_slice.lef EXTRA_LIBS=$(SLICE_VIEWS)/tqm_slice_CORNER.lib $(3) \
   $(OPENROAD) -no_init -exit -threads $(THREADS) -log $(TOP_DIR)/logs/$(1).log $(FLOW_DIR)/$(2)
 
 TOP_RTL ?= $(call design_files,$(TQM_ROOT)/design.json)
@@ -234,24 +235,37 @@ $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco_apply.tcl,,$(call TOP_STAGE,6_4_eco,eco_top.tcl) && $(call TOP_STAGE,6_4_eco_apply,eco_apply.tcl))
 
 # The top's patch adds or resizes the few cells that its ECO cannot reach
-# and routes their nets globally; the final stage routes them in detail,
-# fills, and replaces the supply vias whose intermediate metal breaks the
-# deck's M6 and M7 width rules (top_pdn_vias.tcl).
+# and routes their nets globally, in two rounds. The first round's nets are
+# routed in detail and filled by top_finish.tcl, which writes 6_final.* for
+# the supply-via step (top_pdn_vias.tcl, which replaces the vias whose
+# intermediate metal breaks the deck's M6 and M7 width rules); the stage
+# then names its results 6_6_route. The second round starts from them and
+# top_final.tcl routes its nets and writes the final database.
 $(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_5_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_finish.tcl) && $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
+$(TOP_DIR)/6_6_route.odb: $(TOP_DIR)/6_5_patch.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_6_route,top_finish.tcl) && \
+	  $(call TOP_STAGE,6_6_route_vias,top_pdn_vias.tcl) && \
+	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_6_route.$$kind; done)
+
+$(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb FORCE
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_7_patch.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl,,$(call TOP_STAGE,6_final,top_final.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-eco top-patch top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-patch top-route top-patch2 top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
 top-eco: $(TOP_DIR)/6_4_eco.odb
 top-patch: $(TOP_DIR)/6_5_patch.odb
+top-route: $(TOP_DIR)/6_6_route.odb
+top-patch2: $(TOP_DIR)/6_7_patch.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -14,17 +14,68 @@
 # wrong once routed. Cells are placed with every other cell LOCKED; the
 # nets on changed cells and on their neighbours lose their wires and are
 # routed globally, and top_finish.tcl routes them in detail.
+#
+# The patch runs in two rounds (PATCH_ROUND). The first starts from the
+# ECO's database and its extraction (6_4_eco). The second starts from the
+# first round's routed database (6_6_route), extracted here, and mends what
+# the first round's new wires brought: T12's sign-off read 15 pins over the
+# slew limit on nets that the first round's detailed route laid again, a
+# buffer that legalisation had moved 50 um off a slice, and hold -1.2 ps at
+# FF behind a register that the first round had given its own clock buffer.
+# The second round takes pins from 300 ps (at the limit of 320 ps the first
+# round left pins that the new wires then pushed over it), a larger hold
+# margin, and places a new buffer beside a slice rather than over it. A new
+# buffer takes the loads over the target within 30 um of the slowest load of
+# its net, halfway to them: the scan enable that reaches four station clock
+# gates over 280 um read 456.8 ps at the farthest (T12), and a buffer at the
+# mean place of all four would stand where its driver stands; a station's
+# 117-load select net reads 115 ps at its driver and up to 323 ps at 69 of
+# its loads, which no size of its driver mends (BUFx24: 307 ps). Such a
+# buffer takes its driver's cell where that drives harder. The first round
+# keeps the rules that it ran with for T12, so that its routed database
+# (about an hour of detailed routing) stands.
+set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : 1}]
+switch -- $patch_round {
+  1 {
+    set database 6_4_eco.odb
+    set output 6_5_patch
+    set select_slew 320.0
+    set slew_target 300.0
+    set hold_margin 2.0
+    set avoid_macros 0
+    set far_loads 0
+  }
+  2 {
+    set database 6_6_route.odb
+    set output 6_7_patch
+    set select_slew 300.0
+    set slew_target 270.0
+    set hold_margin 5.0
+    set avoid_macros 1
+    set far_loads 1
+  }
+  default { error "top_patch: PATCH_ROUND must be 1 or 2, not $patch_round" }
+}
 set corners {SS FF}
-set database 6_4_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/parma_tqm.sdc
-foreach scene $corners {
-  read_spef -corner $scene $build/6_4_eco.spef
+if {$patch_round == 1} {
+  set spef $build/6_4_eco.spef
+} else {
+  # the first round's filler cells go, and top_final.tcl places them again
+  remove_fillers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/6_6_route.spef
+  write_spef $spef
 }
-set slew_limit 320.0
+foreach scene $corners {
+  read_spef -corner $scene $spef
+}
+puts "top_patch: round $patch_round on $database"
+set slew_limit $select_slew
 set_max_transition $slew_limit [current_design]
 
 proc summary {when} {
@@ -102,7 +153,6 @@ proc is_macro_pin {pin} {
   return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getType] ne "CORE"}]
 }
 set setup_floor 5.0
-set hold_margin 2.0
 
 # clock pins
 # A register whose clock pin hangs on an inner net of its tree, among the
@@ -148,7 +198,6 @@ puts "top_patch: $clock_fixes register clock pins given a buffer of their own"
 # limit while setup at its inputs and hold at its output keep their margins.
 # Where none does, a buffer halfway between the driver and its loads takes
 # the loads. The target leaves margin for the new wires.
-set slew_target 300.0
 set slew_buffer BUFx4_ASAP7_75t_R
 proc drive_of {name} {
   # x1p5 = 1.5, xp67 = 0.67, x12f = 12
@@ -188,9 +237,24 @@ proc net_worst {driver {kind pin} {net ""}} {
   }
   return $worst
 }
+# pins over their capacitance limit at any corner
+proc cap_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -max_count 100000
+  set text [sta::redirect_string_end]
+  set names [dict create]
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      dict set names [lindex [split [string trim $line] " "] 0] 1
+    }
+  }
+  return $names
+}
+set cap_drivers [dict create]
 proc over_limit {} {
-  global slew_limit
+  global slew_limit cap_drivers
   set pins [dict create]
+  set cap_drivers [cap_violators]
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -scenes SS -max_count 100000
   set text [sta::redirect_string_end]
@@ -210,10 +274,60 @@ proc over_limit {} {
   }
   return [dict values $pins]
 }
+# A place over a slice is moved to the slice's edge, a micron outside it, on
+# the side that keeps the way from the driver to the loads shortest; the
+# detailed placer would otherwise push the cell to the nearest free row,
+# which may lie far from both (T12: 50 um).
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc on_macro {x y halo} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 - $halo && $x < $bx1 + $halo && $y > $by0 - $halo && $y < $by1 + $halo} {
+      return $box
+    }
+  }
+  return {}
+}
+proc off_macros {location x0 y0 x1 y1} {
+  set halo 1000
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $location ux uy
+  set x [expr {round($ux * 1000)}]
+  set y [expr {round($uy * 1000)}]
+  set box [on_macro $x $y $halo]
+  if {![llength $box]} { return $location }
+  lassign $box bx0 by0 bx1 by1
+  set best {}
+  foreach candidate [list [list [expr {$bx0 - $halo}] $y] [list [expr {$bx1 + $halo}] $y] \
+                          [list $x [expr {$by0 - $halo}]] [list $x [expr {$by1 + $halo}]]] {
+    lassign $candidate cx cy
+    if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+    if {[llength [on_macro $cx $cy 0]]} continue
+    set cost [expr {abs($x0 - $cx) + abs($y0 - $cy) + abs($cx - $x1) + abs($cy - $y1)}]
+    set cost [list $cost [expr {abs($cx - $x) + abs($cy - $y)}]]
+    if {![llength $best] || [lindex $cost 0] < [lindex $best 0 0] ||
+        ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+      set best [list $cost $cx $cy]
+    }
+  }
+  if {![llength $best]} {
+    error "top_patch: no place beside the slice for a buffer at $location"
+  }
+  set moved [list [expr {[lindex $best 1] / 1000.0}] [expr {[lindex $best 2] / 1000.0}]]
+  puts "top_patch: buffer place $location lies on a slice, $moved taken"
+  return $moved
+}
 set sized 0
 set slew_buffers 0
 set left {}
-for {set round 1} {$round <= 2} {incr round} {
+for {set pass 1} {$pass <= 2} {incr pass} {
   set drivers [dict create]
   foreach pin [over_limit] {
     set net [get_nets -of_objects $pin]
@@ -234,7 +348,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     dict set drivers [get_full_name $driver] [list $driver $kind $net]
   }
-  puts "top_patch: slew round $round, [dict size $drivers] drivers of nets over the limit"
+  puts "top_patch: slew pass $pass, [dict size $drivers] drivers of nets over the limit"
   dict for {name item} $drivers {
     lassign $item driver kind driven_net
     set slew [net_worst $driver $kind $driven_net]
@@ -255,7 +369,8 @@ for {set round 1} {$round <= 2} {incr round} {
         $inst swapMaster $bigger
         if {[net_worst $driver] <= $slew_target
             && [worst_slack $inputs slack_max] >= min($setup_in, $setup_floor)
-            && [get_property $driver slack_min] >= min($hold_out, $hold_margin)} {
+            && [get_property $driver slack_min] >= min($hold_out, $hold_margin)
+            && (![dict exists $cap_drivers $name] || ![dict exists [cap_violators] $name])} {
           puts [format "top_patch: %s %s to %s, worst slew %.1f to %.1f ps" $name \
             [$master getName] [$bigger getName] $slew [net_worst $driver]]
           incr sized
@@ -268,15 +383,34 @@ for {set round 1} {$round <= 2} {incr round} {
       }
     }
     if {$done} continue
-    if {$round > 1} {
+    if {$pass > 1} {
       lappend left [format "%s %.1f ps" $name $slew]
       continue
     }
     # a buffer halfway between the driver and the mean place of its loads
     set net $driven_net
     set loads {}
+    set worst_load {}
+    set worst_slew 0.0
     foreach load [get_pins -of_objects $net -filter "direction==input"] {
-      if {[get_property $load slew_max] > $slew_target / 2} { lappend loads $load }
+      set load_slew [get_property $load slew_max]
+      if {$load_slew > $slew_target / 2} { lappend loads $load }
+      if {$load_slew > $worst_slew} {
+        set worst_slew $load_slew
+        set worst_load $load
+      }
+    }
+    if {$far_loads && [llength $loads] > 1} {
+      # the loads over the target within 30 um of the slowest
+      lassign [pin_xy $worst_load] wx wy
+      set group {}
+      foreach load $loads {
+        lassign [pin_xy $load] lx ly
+        if {[get_property $load slew_max] > $slew_target && abs($lx - $wx) + abs($ly - $wy) <= 30000} {
+          lappend group $load
+        }
+      }
+      if {[llength $group]} { set loads $group }
     }
     if {![llength $loads]} {
       set loads [get_pins -of_objects $net -filter "direction==input"]
@@ -290,10 +424,21 @@ for {set round 1} {$round <= 2} {incr round} {
       set y1 [expr {$y1 + $y / double([llength $loads])}]
     }
     set location [list [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
-    puts [format "top_patch: %s (%s) at %.1f ps: a buffer for its %d loads at %s" $name \
-      $master_name $slew [llength $loads] $location]
+    if {$avoid_macros} {
+      set location [off_macros $location $x0 $y0 $x1 $y1]
+    }
+    # In the second round a buffer that drives harder than the new one lends
+    # it its cell: its loads are split between the two, and the new nets,
+    # without parasitics here, would read too fast behind a weaker cell.
+    set buffer_cell $slew_buffer
+    if {$far_loads && [string match BUF* $master_name]
+        && [drive_of $master_name] > [drive_of $slew_buffer]} {
+      set buffer_cell $master_name
+    }
+    puts [format "top_patch: %s (%s) at %.1f ps: a buffer (%s) for its %d loads at %s" $name \
+      $master_name $slew $buffer_cell [llength $loads] $location]
     set net_option [expr {[llength $loads] > 1 ? [list -net $net] : {}}]
-    insert_buffer -buffer_cell $slew_buffer {*}$net_option -load_pins $loads -location $location \
+    insert_buffer -buffer_cell $buffer_cell {*}$net_option -load_pins $loads -location $location \
       -buffer_name slew_patch -net_name slew_patch_net
     incr slew_buffers
   }
@@ -458,7 +603,7 @@ foreach net [$block getNets] {
   }
 }
 puts "top_patch: [llength $changed] cells changed, [dict size $near] cells at or near them, wires of $removed nets removed"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_patch_parma_tqm.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_${output}_parma_tqm.rpt
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -468,6 +613,6 @@ foreach net [$block getNets] {
 }
 puts "top_patch: $unrouted nets for detailed routing"
 
-summary "after the edits, old nets on the ECO's extraction, new nets without parasitics"
+summary "after the edits, old nets on the extraction read above, new nets without parasitics"
 report_check_types -max_slew -max_capacitance -violators -scenes SS
-write_db $build/6_5_patch.odb
+write_db $build/$output.odb
