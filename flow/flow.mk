@@ -239,8 +239,10 @@ $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 # routed in detail and filled by top_finish.tcl, which writes 6_final.* for
 # the supply-via step (top_pdn_vias.tcl, which replaces the vias whose
 # intermediate metal breaks the deck's M6 and M7 width rules); the stage
-# then names its results 6_6_route. The second round starts from them and
-# top_final.tcl routes its nets and writes the final database.
+# then names its results 6_6_route. The second round starts from them, with
+# the first round's supply wiring from 6_5_patch (the router cannot work
+# among the replacement vias), and top_final.tcl routes its nets and
+# top_pdn_vias.tcl replaces the vias again in the final database.
 $(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
 
@@ -249,11 +251,12 @@ $(TOP_DIR)/6_6_route.odb: $(TOP_DIR)/6_5_patch.odb FORCE
 	  $(call TOP_STAGE,6_6_route_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_6_route.$$kind; done)
 
-$(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb FORCE
-	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
+$(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb $(TOP_DIR)/6_5_patch.odb FORCE
+	@$(call stage,$@,$< $(TOP_DIR)/6_5_patch.odb $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_7_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl,,$(call TOP_STAGE,6_final,top_final.tcl))
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \
+	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))

@@ -1,7 +1,8 @@
 # Top final stage: detailed routing of the nets that the patch's second
 # round (top_patch.tcl, PATCH_ROUND=2) left without wires, then fill and the
-# final database. The first round's route (6_6_route) ran top_finish.tcl and
-# top_pdn_vias.tcl, whose supply vias this database keeps.
+# final database. The patch gave this database the supply wiring from
+# before top_pdn_vias.tcl, which runs again after this script, as it did
+# after the first round's route (6_6_route).
 set database 6_7_patch.odb
 source $::env(FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]

@@ -58,6 +58,49 @@ switch -- $patch_round {
 }
 set corners {SS FF}
 source $::env(FLOW_DIR)/setup.tcl
+
+# The supply wiring of the second round's database goes back to that of the
+# first round's (pdngen's vias, before top_pdn_vias.tcl replaced them):
+# detailed routing among the replacement arrays (122,056 of them) read 3.0
+# million violations in its first iteration, broke nets and crashed, while
+# the deck passes them. top_final.tcl replaces the vias again after routing,
+# as the first round's final step did.
+proc restore_supply {source} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set other [odb::dbDatabase_create]
+  odb::read_db $other $source
+  set other_block [[$other getChip] getBlock]
+  set boxes 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set from [$other_block findNet $name]
+    if {$net eq "NULL" || $from eq "NULL"} { error "top_patch: supply net $name missing" }
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach old_swire [$from getSWires] {
+      set swire [odb::dbSWire_create $net [$old_swire getWireType]]
+      foreach box [$old_swire getWires] {
+        set type [$box getWireShapeType]
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+          if {[set via [$box getBlockVia]] ne "NULL"} {
+            set own [$block findVia [$via getName]]
+          } else {
+            set own [$tech findVia [[$box getTechVia] getName]]
+          }
+          if {$own eq "NULL"} { error "top_patch: via of $name at $x $y not found" }
+          odb::dbSBox_create $swire $own $x $y $type
+        } else {
+          set layer [$tech findLayer [[$box getTechLayer] getName]]
+          odb::dbSBox_create $swire $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] $type [$box getDirection]
+        }
+        incr boxes
+      }
+    }
+  }
+  odb::dbDatabase_destroy $other
+  puts "top_patch: supply wiring of $source restored, $boxes shapes"
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -67,6 +110,7 @@ if {$patch_round == 1} {
 } else {
   # the first round's filler cells go, and top_final.tcl places them again
   remove_fillers
+  restore_supply $build/6_5_patch.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $build/6_6_route.spef
   write_spef $spef
