@@ -252,7 +252,8 @@ $(TOP_DIR)/6_6_route.odb: $(TOP_DIR)/6_5_patch.odb FORCE
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_6_route.$$kind; done)
 
 $(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb $(TOP_DIR)/6_5_patch.odb FORCE
-	@$(call stage,$@,$< $(TOP_DIR)/6_5_patch.odb $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
+	@$(call stage,$@,$< $(TOP_DIR)/6_5_patch.odb $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_extract.tcl $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_6_route_extract,top_extract.tcl) && \
+	  $(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_7_patch.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \

@@ -17,9 +17,9 @@
 #
 # The patch runs in two rounds (PATCH_ROUND). The first starts from the
 # ECO's database and its extraction (6_4_eco). The second starts from the
-# first round's routed database (6_6_route), extracted here, and mends what
-# the first round's new wires brought: T12's sign-off read 15 pins over the
-# slew limit on nets that the first round's detailed route laid again, a
+# first round's routed database (6_6_route), extracted by top_extract.tcl,
+# and mends what the first round's new wires brought: T12's sign-off read
+# 15 pins over the slew limit on nets that the first round's detailed route laid again, a
 # buffer that legalisation had moved 50 um off a slice, and hold -1.2 ps at
 # FF behind a register that the first round had given its own clock buffer.
 # The second round takes pins from 300 ps (at the limit of 320 ps the first
@@ -111,9 +111,8 @@ if {$patch_round == 1} {
   # the first round's filler cells go, and top_final.tcl places them again
   remove_fillers
   restore_supply $build/6_5_patch.odb
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  # extracted by top_extract.tcl, in a session of its own
   set spef $build/6_6_route.spef
-  write_spef $spef
 }
 foreach scene $corners {
   read_spef -corner $scene $spef
