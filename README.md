@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T9](runs/top_t9_routed.png)
+![Routed top, run T13](runs/top_t13_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -28,26 +28,33 @@ the slew limit (worst 303 ps), the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker. Its figures are in `runs/signoff.csv` (from
 the run before, on the same databases, with `--record`).
 
-The top (`parma_tqm`) is run T12: T9's routed database (rebuilt from
+The top (`parma_tqm`) is run T13: T9's routed database (rebuilt from
 synthesis on S11's views with the flow of commit f74beed) with T11's
-threshold-voltage ECO (commit c0de38b), then the patch stage of commit
-1c73c90: 3 register clock pins on inner clock nets get a buffer of their
-own, 43 drivers of slow nets are sized up in place, 7 buffers go halfway
-along nets that no size mends, and 61 delay cells at hold endpoints, with
-every other cell held; the nets of changed cells and of their neighbours
-(6,313) were routed again among the kept wires (40 min on 12 threads, no
-violation), and the supply vias whose intermediate metal broke the deck's
-M6, M7 and V7 rules are replaced in place. Its sign-off run with every check
-(`signoff run signoff/parma_tqm.toml -j 14 --record`, commit 1c73c90, out
-`build/signoff/parma_tqm_t12`, 1 h 45 min) passed 25 checks, LVS and IR
-(0.66%) among them, and DRC with no marker under a judged rule on the 672
-windows that it draws; drc, clocks and record were marked failed only because
-their pending rows were still listed, and those rows are now removed. Open:
-hold -1.2 ps at FF on 1 endpoint (`skid[297]` into `axi_araddr[18]`/SI, the
-register that the patch gave its own clock buffer; setup +2.9 ps at SS) and
-electrical (15 pins over 320 ps at SS, the worst the scan enable at a station
-clock gate at 456.8 ps, and 1 capacitance pin). Its figures are in
-`runs/signoff.csv`.
+threshold-voltage ECO (commit c0de38b), the first patch round and its route
+as in T12 (commit 1c73c90), and a second patch round with its final route
+(commits 7e855b0 and c2e293a, `make top-gds THREADS=12`): 65 drivers sized up,
+6 buffers placed halfway to a net's slow loads and beside the slices, and 113
+delay cells at FF hold endpoints under 5 ps; 10,355 nets routed again among
+the kept wires to no violation, and the supply vias replaced as before (see
+`runs/runs.rst`, T13). Its sign-off run (`signoff run signoff/parma_tqm.toml
+-j 14 --only` every check but routing and the RTL-level ones, commit c2e293a,
+out `build/signoff/parma_tqm_t13`) reads setup met at SS, TT and FF in both
+modes (+2.9 ps at SS, the north band head gate's enable from `axi_rvalid`)
+and hold met (+3.8 ps at FF): the slack check passes, and its pending row
+is removed. Open: 4 pins over the 320 ps slew limit at SS (none at TT or FF,
+none over capacitance; worst a station gate output at 356.6 ps, on a wire
+that the second round's route laid again). LVS, clocks (clock pin
+slew and port skew) and DRC pass (no marker under a judged rule on the 672
+windows drawn; 728,673 stock markers in 18 rules that stock blocks also
+break), and so do IR (0.66% on VDD, 0.59% on VSS, against 2.5%), power,
+placement, grid, crossings and gate-level simulation; the run ends SIGNOFF
+FAIL only for the slack check's pending row (removed since) and for goals,
+which errs because the selection left out the bench whose figures it
+judges.
+Not run on T13: the routing check (T12's passed; T13 routed 10,355 nets
+again) and the RTL-level checks (bench, coverage, mutants, rtl; the RTL is
+unchanged since T12's run, where they passed). The figures in
+`runs/signoff.csv` are T12's.
 
 Flat timing (CRPR on) has run in all four sessions on T9 with S11 (checkout at c7988e8)
 (`make check-flat-timing`, 15 to 19 minutes and about 31 GB each; see
@@ -65,7 +72,9 @@ ps, where the plan budgets 357 ps; no ECO can close that, it needs a faster
 trunk. On T12 only the func FF flat session ran (checkout at ec52b24):
 setup +172.3 ps, hold -16.2 ps at the one endpoint that T12's sign-off reads
 at -1.2 ps (`skid[297]` into `axi_araddr[18]`/SI); the clock insertion check
-has not run on T12.
+has not run on T12. Neither flat timing nor the clock insertion check has
+run on T13, whose patch put a delay cell at that endpoint (T13's sign-off
+reads hold +3.8 ps at FF at its worst endpoint).
 `make signoff` has not run in one
 go from a clean checkout: each level's stages were built by the committed
 scripts in the working checkout, and the sign-off runs were started there one
@@ -83,17 +92,17 @@ at a time for memory.
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI 2c59d10; S11 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.6 ps at SS) | S11 sign-off |
 | slice hold, routed | 0 | met (+1.2 ps at FF) | S11 sign-off |
-| top setup and hold, routed | 0 | setup met (+2.9 ps at SS), hold -1.2 ps at FF (1 endpoint) | T12 sign-off at 1c73c90 |
-| top routing and DRC | 0 | routing check passes (no open, short or rule violation); DRC no judged marker on 672 of 3,360 windows; LVS passes | T12 sign-off at 1c73c90 |
+| top setup and hold, routed | 0 | met at SS, TT and FF, func and shift: setup +2.9 ps at SS, hold +3.8 ps at FF | T13 sign-off at c2e293a |
+| top routing and DRC | 0 | DRC no judged marker on 672 of 3,360 windows, LVS passes (T13); routing check passes (T12; not run on T13) | T13 sign-off at c2e293a; T12 sign-off at 1c73c90 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 59% placed, 62% after global route | S11 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 70,968 | S11 sign-off |
-| SLVT share | 28% | slice 21.5%, top 18.5% (final) | S11, T9 |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T9 |
+| SLVT share | 28% | slice 21.5%, top 18.4% (final) | S11, T13 (`make check-slvt-top`) |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes on both final databases | S11, T13 (`make check-scan-shift-top`) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 26.5 ps) | S11 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at cb94c43 |
 | flat setup and hold | 0 | T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run). T12: func FF hold -16.2 ps (`skid[297]` into `axi_araddr[18]`/SI; other sessions not run) | flat timing check, all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52; func FF session on T12 at ec52b24 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top 0.66% | S11, T12 sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top 0.66% | S11, T13 sign-off |
 | slice power, workload | | 68.2 mW | S11 sign-off |
 
 Open items, each with its figure, are listed in `signoff/pending`.
@@ -116,12 +125,13 @@ and, for `make model`, rumur (Debian package `rumur`).
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
 | `make slice-eco`, `make top-eco` | the timing ECO on the routed database: parasitics extracted from the wires, setup repaired by threshold-voltage swaps that keep every wire |
+| `make top-patch`, `top-route`, `top-patch2`, `top-final` | the top's patch after its ECO: first round (new and resized cells, global route of their nets), its detailed route with fill and the supply-via replacement (`6_6_route`), the second round on that route's extraction, and the final route with the vias replaced again |
 | `make slice-views` | the slice's abstract, timing views at SS, TT and FF (one session each), netlist and SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks (`SIGNOFF_CHECKS` in `flow/checks.mk`) |
 | `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases |
 
-A build needs about 28 GB of memory for the slice's detailed routing and 41 GB
-for the top's (runs S9 and T7), and a flat timing session with CRPR over 27
+A build needs about 28 GB of memory for the slice's detailed routing and 41 to 43 GB
+for the top's (runs S9, T7 and T13), and a flat timing session with CRPR over 27
 GB, so nothing large may run beside them. A sign-off run takes 11 to 17 GB,
 and CI peaks near 40 GB. Detailed
 routing repeats exactly only at the same thread count; the runs in `runs/`
