@@ -242,7 +242,7 @@ $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 # then names its results 6_6_route. The second round starts from them, with
 # the first round's supply wiring from 6_5_patch (the router cannot work
 # among the replacement vias), and top_final.tcl routes its nets and
-# top_pdn_vias.tcl replaces the vias again in the final database.
+# top_pdn_vias.tcl replaces the vias again in its routed database (6_8_route).
 $(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
 
@@ -255,14 +255,23 @@ $(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb $(TOP_DIR)/6_5_patch.odb FORC
 	@$(call stage,$@,$< $(TOP_DIR)/6_5_patch.odb $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_extract.tcl $(FLOW_DIR)/top_patch.tcl,round 2,$(call TOP_STAGE,6_6_route_extract,top_extract.tcl) && \
 	  $(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_7_patch.odb FORCE
+$(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
 	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \
-	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl))
+	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl) && \
+	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_8_route.$$kind; done)
+
+# The last ECO swaps drivers of slew pins for cells of the same outline
+# whose pins cover the old ones (top_swap.tcl), on the final route's own
+# extraction, and makes the swaps on the routed database without new wires
+# (top_swap_apply.tcl).
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_8_route.odb FORCE
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_swap.tcl $(FLOW_DIR)/top_swap_apply.tcl,,$(call TOP_STAGE,6_8_swap,top_swap.tcl) && \
+	  $(call TOP_STAGE,6_8_swap_apply,top_swap_apply.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-eco top-patch top-route top-patch2 top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-patch top-route top-patch2 top-route2 top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
@@ -270,6 +279,7 @@ top-eco: $(TOP_DIR)/6_4_eco.odb
 top-patch: $(TOP_DIR)/6_5_patch.odb
 top-route: $(TOP_DIR)/6_6_route.odb
 top-patch2: $(TOP_DIR)/6_7_patch.odb
+top-route2: $(TOP_DIR)/6_8_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
