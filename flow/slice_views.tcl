@@ -24,4 +24,26 @@ if {$corner eq "SS"} {
     write_verilog $build/views/tqm_slice.v
   }
 }
-write_timing_model -library_name tqm_slice_$corner $build/views/tqm_slice_$corner.lib
+set view $build/views/tqm_slice_$corner.lib
+write_timing_model -library_name tqm_slice_$corner $view
+
+# The timing model carries no slew limit, so the top would leave a slice pin
+# at any slew (a scan input of T14 read 1.06 ns at SS). Each pin gets the
+# kit's limit (320 ps, the model's time unit), which the cells behind it
+# carry, so that the top's repair and sign-off judge it.
+set slew_limit 320
+set file [open $view]
+set text [read $file]
+close $file
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "slice_views: $view is not in ps"
+}
+set pins [regsub -all {(\n\s*)direction : (input|output);} $text \
+  "&\\1max_transition : $slew_limit;" text]
+if {$pins == 0} {
+  error "slice_views: no pin direction found in $view"
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
+puts "slice_views: max_transition $slew_limit on $pins pins of $view"
