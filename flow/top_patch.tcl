@@ -191,10 +191,6 @@ proc pin_xy {pin {kind pin}} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
   return [list $x $y]
 }
-proc is_macro_pin {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  return [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] getType] ne "CORE"}]
-}
 set setup_floor 5.0
 
 # clock pins
@@ -294,6 +290,8 @@ proc cap_violators {} {
   return $names
 }
 set cap_drivers [dict create]
+# pins over a limit at SS, the slices' pins among them since their views
+# carry the slew limit
 proc over_limit {} {
   global slew_limit cap_drivers
   set pins [dict create]
@@ -312,7 +310,6 @@ proc over_limit {} {
       if {![llength [get_ports -quiet $name]]} { error "top_patch: pin $name not found" }
       continue
     }
-    if {[is_macro_pin $pin]} continue
     dict set pins [get_full_name $pin] $pin
   }
   return [dict values $pins]
