@@ -15,12 +15,70 @@ proc unrouted_nets {} {
   }
   return $count
 }
+# A cell on a clock net that lost its wires keeps the wires of its other
+# nets, and the router may then find no access point on those pins when it
+# takes such a net up again (DRT-1231, T13's first final route, on the scan
+# input of a register whose clock leaf net the patch had unrouted). Those
+# nets lose their wires too, here as in top_final.tcl.
+set extra 0
+foreach inst [$block getInsts] {
+  set clock_unrouted 0
+  set routed {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[$net getSigType] eq "CLOCK"} { set clock_unrouted 1 }
+    } else {
+      lappend routed $net
+    }
+  }
+  if {!$clock_unrouted} continue
+  foreach net $routed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr extra
+    }
+  }
+}
+puts "top_finish: wires of $extra nets on cells of unrouted clock nets removed"
 puts "top_finish: [unrouted_nets] nets without wires before detailed routing"
 
 # The guides are those of the database, from the first session's global
 # route. The router keeps every other wire as routed.
-detailed_route -output_drc $build/reports/droute_patch_parma_tqm.rpt -drc_report_iter_step 1 \
-  -droute_end_iter 64 -verbose 1
+# Should a pin still have no access point (DRT-1231; T15's first route
+# stopped so on the scan enable of a station register), the wires of the
+# nets on its cell go too and routing starts again, at most three times.
+set log $build/logs/6_6_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/droute_patch_parma_tqm.rpt \
+                 -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set pins {}
+  if {[string match *DRT-1231* $message] && $attempt < 3} {
+    set text [read [set channel [open $log]]]
+    close $channel
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  }
+  if {![llength $pins]} {
+    error "top_finish: detailed routing stopped: $message"
+  }
+  set removed 0
+  foreach {- pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "top_finish: cell of $pin not found" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "top_finish: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access;\
+    wires of $removed nets on their cells removed, routing again"
+}
 set left [unrouted_nets]
 if {$left} {
   error "top_finish: $left nets still without wires after detailed routing"
