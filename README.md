@@ -36,10 +36,11 @@ pins now carry the kit's 320 ps slew limit: T14's scan inputs of the
 slices read up to 1.06 ns at SS, which no check saw, because the views had
 no limit. T15 routed without overflow or violation, and its ECO reads setup
 +5.6 ps and hold -2.9 ps at its own extraction with 37 pins over 300 ps
-(T9's ECO: -11.1 ps and 552 pins); its first patch round ran. The route of
-that round, the second round, the swaps, GDS and sign-off had not finished
-when this was written, so the top has no final database now (see
-`runs/runs.rst`, T15).
+(T9's ECO: -11.1 ps and 552 pins); its first patch round ran. The detailed
+route of that round stopped twice on a pin without access point (DRT-1231,
+a station register's scan enable), and the stage's retry does not work (it
+reads the pin from a log not yet written); so T15 has no route after its
+patch, and the top has no final database now (see `runs/runs.rst`, T15).
 
 The top's last sign-off figures are T13's: T9's routed database (rebuilt
 from synthesis on S11's views with the flow of commit f74beed) with T11's
