@@ -42,7 +42,8 @@ a station register's scan enable), and the stage's retry does not work (it
 reads the pin from a log not yet written); so T15 has no route after its
 patch, and the top has no final database now (see `runs/runs.rst`, T15).
 
-The top's last sign-off figures are T13's: T9's routed database (rebuilt
+The top's last sign-off figures are T13's, whose databases were lost with
+the build folder: T9's routed database (rebuilt
 from synthesis on S11's views with the flow of commit f74beed) with T11's
 threshold-voltage ECO (commit c0de38b), the first patch round and its route
 as in T12 (commit 1c73c90), and a second patch round with its final route
