@@ -247,7 +247,7 @@ $(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
 
 $(TOP_DIR)/6_6_route.odb: $(TOP_DIR)/6_5_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_6_route,top_finish.tcl) && \
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_reroute.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_6_route,top_finish.tcl) && \
 	  $(call TOP_STAGE,6_6_route_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_6_route.$$kind; done)
 
@@ -256,7 +256,7 @@ $(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb $(TOP_DIR)/6_5_patch.odb FORC
 	  $(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
 
 $(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_reroute.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \
 	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_8_route.$$kind; done)
 

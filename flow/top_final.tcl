@@ -48,38 +48,10 @@ puts "top_final: [unrouted_nets] nets without wires before detailed routing"
 
 # The guides are those of the patch's incremental global route; every other
 # wire stays as routed.
-# Should a pin still have no access point (DRT-1231), the wires of the nets
-# on its cell go too and routing starts again, at most three times.
-set log $build/logs/6_final.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/droute_final_parma_tqm.rpt \
-                 -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  set pins {}
-  if {[string match *DRT-1231* $message] && $attempt < 3} {
-    set text [read [set channel [open $log]]]
-    close $channel
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  }
-  if {![llength $pins]} {
-    error "top_final: detailed routing stopped: $message"
-  }
-  set removed 0
-  foreach {- pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "top_final: cell of $pin not found" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  puts "top_final: attempt $attempt stopped at [expr {[llength $pins] / 2}] pins without access;\
-    wires of $removed nets on their cells removed, routing again"
-}
+# Should a kept wire leave a pin without access point (DRT-1231), see
+# top_reroute.tcl.
+source $::env(FLOW_DIR)/top_reroute.tcl
+route_kept_wires top_final $build/reports/droute_final_parma_tqm.rpt
 set left [unrouted_nets]
 if {$left} {
   error "top_final: $left nets still without wires after detailed routing"
