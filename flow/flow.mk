@@ -243,11 +243,23 @@ $(TOP_DIR)/6_4_eco.odb: $(TOP_DIR)/6_3_droute.odb FORCE
 # the first round's supply wiring from 6_5_patch (the router cannot work
 # among the replacement vias), and top_final.tcl routes its nets and
 # top_pdn_vias.tcl replaces the vias again in its routed database (6_8_route).
+# A detailed route among kept wires runs in at most three sessions, each
+# from the same database: a session that stops on pins without access point
+# (DRT-1231) lists them in NAME.access, and the next frees their nets first
+# (top_reroute.tcl). Any other failure ends the stage.
+TOP_ROUTE_FILES = $(FLOW_DIR)/top_reroute.tcl $(FLOW_DIR)/top_grid_ends.tcl
+TOP_ROUTE = rm -f $(TOP_DIR)/$(1).access && attempt=1 && \
+  until listed=$$(cat $(TOP_DIR)/$(1).access 2>/dev/null | wc -l) && \
+        $(call TOP_STAGE,$(1)_try$$attempt,$(2),ROUTE_ACCESS=$(TOP_DIR)/$(1).access); do \
+    [ $$attempt -lt 3 ] && [ $$(cat $(TOP_DIR)/$(1).access 2>/dev/null | wc -l) -gt $$listed ] || exit 1; \
+    attempt=$$((attempt + 1)); \
+  done
+
 $(TOP_DIR)/6_5_patch.odb: $(TOP_DIR)/6_4_eco.odb FORCE
 	@$(call stage,$@,$< $(TOP_DIR)/6_4_eco.spef $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_patch.tcl,,$(call TOP_STAGE,6_5_patch,top_patch.tcl))
 
 $(TOP_DIR)/6_6_route.odb: $(TOP_DIR)/6_5_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(FLOW_DIR)/top_reroute.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_6_route,top_finish.tcl) && \
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_finish.tcl $(TOP_ROUTE_FILES) $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_ROUTE,6_6_route,top_finish.tcl) && \
 	  $(call TOP_STAGE,6_6_route_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_6_route.$$kind; done)
 
@@ -256,7 +268,7 @@ $(TOP_DIR)/6_7_patch.odb: $(TOP_DIR)/6_6_route.odb $(TOP_DIR)/6_5_patch.odb FORC
 	  $(call TOP_STAGE,6_7_patch,top_patch.tcl,PATCH_ROUND=2))
 
 $(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
-	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/top_reroute.tcl $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_STAGE,6_final,top_final.tcl) && \
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_final.tcl $(TOP_ROUTE_FILES) $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_ROUTE,6_final,top_final.tcl) && \
 	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_8_route.$$kind; done)
 
