@@ -270,6 +270,8 @@ dict for {name driver} $drivers {
 }
 puts "top_swap: $swapped drivers swapped, [llength $left] left over the aim of $slew_target ps"
 
+source $::env(FLOW_DIR)/top_swap_timing.tcl
+
 # every change is a swap that keeps the wires
 set faults 0
 foreach inst [$block getInsts] {
