@@ -90,7 +90,7 @@ files extracted from T15's and S12's final databases, T16 having changed
 no wire; see `runs/runs.rst`, T16): setup +187.4 ps, hold -2.2 ps from
 `deq_req_qid[6]` into `u_deq_port.send_valid[4]`, the same kind of port path
 counted from the flat mean as T9's misses; every slice pin positive (hold
-+23.6 ps at least). The func SS session passes: setup +4.2 ps, hold +19.9 ps, every slice pin positive. The shift sessions were not run on T16. The clock
++23.6 ps at least). The func SS session passes: setup +4.2 ps, hold +19.9 ps, every slice pin positive. Shift FF reads hold -1.0 ps on the same port path (every slice pin positive); shift SS was not run on T16. The clock
 insertion check has not run on T13, T15 or T16. `make check-slvt-top` reads
 20.7% SLVT on T15 and on T16, and `make check-scan-shift-top` passes on T15
 (20 chains, at most 479 flip-flops; not run on T16, whose swaps keep every
@@ -121,7 +121,7 @@ sign-off, then the top through its own).
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes | S12, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 33.5 ps) | S12 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | 878.9 ps and 130.4 ps routed (fails; the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted) | clock insertion check on T9 with S11, checkout at cb94c43 |
-| flat setup and hold | 0 | T16 with S12: func FF setup +187.4 ps, hold -2.2 ps (`deq_req_qid[6]` into `u_deq_port.send_valid[4]`, port path counted from the flat mean), every slice pin positive; func SS setup +4.2 ps, hold +19.9 ps (passes); shift sessions not run. T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run). T12: func FF hold -16.2 ps (`skid[297]` into `axi_araddr[18]`/SI; other sessions not run) | flat timing check, T16 sessions at 04e91a3 (working checkout); all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52; func FF session on T12 at ec52b24 |
+| flat setup and hold | 0 | T16 with S12: func FF setup +187.4 ps, hold -2.2 ps (`deq_req_qid[6]` into `u_deq_port.send_valid[4]`, port path counted from the flat mean), every slice pin positive; func SS setup +4.2 ps, hold +19.9 ps (passes); shift FF hold -1.0 ps on the same port path; shift SS not run. T9: func SS setup -4.9 ps; func FF hold -13.7 ps and shift FF -9.9 ps, on top port paths counted from the flat mean; every slice pin positive (hold +4.5 ps at least). T11: func SS setup +5.6 ps, hold +5.0 ps (passes; FF sessions not run). T12: func FF hold -16.2 ps (`skid[297]` into `axi_araddr[18]`/SI; other sessions not run) | flat timing check, T16 sessions at 04e91a3 (working checkout); all four sessions, T9 with S11, checkout at c7988e8; func SS session on T11 at b07cc52; func FF session on T12 at ec52b24 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40%, top 0.66% | S12, T15 sign-off |
 | slice power, workload | | 68.2 mW | S12 sign-off |
 | top power, workload, TT | | 554.6 mW | T15 sign-off |
