@@ -62,10 +62,11 @@ deq_rsp_empty   out 1     no entry of the queue was available on chip
 Every accepted request gets exactly one response, in request order. A request
 accepted in cycle *b* is answered with ``deq_rsp_valid`` high from cycle
 *b* + 7 when ``deq_rsp_ready`` has been high, so the latency without
-contention is 7 cycles. ``deq_req_ready`` is low in reset, during the sweep,
-and while the response FIFO has no free place for a request in flight. It
-stays high while ``CTRL.enable`` is clear, so that software can drain the
-queues before it changes the ring geometry.
+contention is 7 cycles. ``deq_req_ready`` is low in reset and during the
+sweep. Otherwise it is high in cycle *t* while fewer than nine requests
+accepted before *t* are unanswered, one whose response was taken in cycle
+*t* - 1 still counting. It stays high while ``CTRL.enable`` is clear, so that
+software can drain the queues before it changes the ring geometry.
 
 ``deq_rsp_empty`` means that the head window held no entry of the queue that
 could be delivered in that cycle. The queue may still hold entries in its
@@ -86,7 +87,7 @@ axi_awid       out 3     slice number
 axi_awaddr     out 48    burst address, 64-byte aligned
 axi_wvalid     out 1     write data valid
 axi_wready     in  1
-axi_wdata      out 512   four entries, entry *k* in bits 128k+127:128k
+axi_wdata      out 512   four entries, entry *k* in bits 128k+127:128k, entry 0 the oldest
 axi_bvalid     in  1
 axi_bready     out 1     high whenever the block is out of reset
 axi_bid        in  3
@@ -138,7 +139,7 @@ APB (west)
 ============= === ===== =====================================================
 port          dir width meaning
 ============= === ===== =====================================================
-pclk          in  1     APB clock, 100 MHz, asynchronous to ``clk``
+pclk          in  1     APB clock, 100 MHz, asynchronous to ``clk``, may stop between accesses while both resets are high
 presetn       in  1     APB reset, asynchronous, active low
 apb_psel      in  1
 apb_penable   in  1
@@ -176,7 +177,7 @@ All registers are 32 bits. An access to any other address ends with
 ======= ================= ==== ========= =====================================
 offset  name              type reset     meaning
 ======= ================= ==== ========= =====================================
-0x000   CTRL              rw   0         bit 0: enable. While clear, the enqueue port is closed (within 8 cycles of the write)
+0x000   CTRL              rw   0         bit 0: enable, bits 31:1 read as 0. While enable is clear, the enqueue port is closed (from a cycle during the write's access, at the latest 8 cycles after its handshake)
 0x004   STATUS            ro   --        bit 0: sweep done; bit 1: idle (every ring empty, no AXI transaction outstanding)
 0x008   TARGET            rw   4,000     CoDel target sojourn, in core cycles
 0x00C   INTERVAL          rw   80,000    CoDel interval, in core cycles, at least 4,096
@@ -212,9 +213,9 @@ with ``apb_pslverr`` and has no effect. To change the geometry, software
 drains every queue through the dequeue port, clears ``CTRL.enable``, waits for
 ``STATUS.idle``, writes, and sets ``CTRL.enable`` again.
 
-TARGET and INTERVAL can be written at any time. A new value reaches each slice
-through the configuration chain within 8 cycles of the APB handshake, so the
-order of that change against dequeues in those cycles is free.
+TARGET and INTERVAL can be written at any time. A new value is used from a
+cycle during the APB access, at the latest 8 cycles after its handshake, and
+the order of that change against dequeues in that time is free.
 
 Queues
 ------
@@ -286,9 +287,12 @@ deadline uses the same comparison.
 
 The four entries of a failed ring read are delivered with ``deq_rsp_drop`` set
 and do not change the CoDel state. A failed write response sets the queue's
-fault flag within 16 cycles of the AXI handshake: the burst still counts as written, and every later entry of the
-queue is delivered with ``deq_rsp_drop`` set, with CoDel running as usual, until
-the queue is empty everywhere, and clears in the cycle after that.
+fault flag within 16 cycles of the AXI handshake: the burst still counts as
+written, and its four entries and every later entry of the queue are delivered
+with ``deq_rsp_drop`` set, with CoDel running as usual, until the queue is
+empty everywhere. An entry accepted in the cycle of the dequeue that takes the
+queue's last entry, or later, is delivered clean, and one accepted in an
+earlier cycle is marked.
 
 Where requests meet
 -------------------
@@ -296,10 +300,10 @@ Where requests meet
 ======================================== ======================================
 case                                     outcome
 ======================================== ======================================
-enqueue and dequeue of one queue         The dequeue is ordered first. An enqueue accepted in cycle *a* that
-                                         cuts through is seen by a dequeue accepted in cycle *a* + 2 or
-                                         later, when no enqueue waits in the slice. The order is free for a
-                                         dequeue accepted earlier, and for an entry that goes to the tail.
+enqueue and dequeue of one queue         An enqueue accepted in cycle *a* that cuts through is seen by a
+                                         dequeue accepted in cycle *a* + 2 or later, when no enqueue waits
+                                         in the slice. A dequeue accepted before cycle *a* + 2 does not see
+                                         it. The order is free for an entry that goes to the tail.
 dequeue frees the place that the same    The dequeue delivers the old entry; the new one is delivered by a
 cycle's cut-through takes                later dequeue.
 back-to-back dequeues of one queue       Each sees the occupancy and CoDel state that the one before
@@ -315,10 +319,12 @@ refill and dequeue of one queue          The refill reservation sees the place t
 in one cycle                             the same cycle.
 spill and an outstanding read of the     The spill waits: the place stays held until its read, and every
 ring place it would write                older read of the queue, has returned.
-register write under traffic             TARGET and INTERVAL apply within 8 cycles, order free; geometry
-                                         writes end with PSLVERR.
+register write under traffic             TARGET and INTERVAL apply from a cycle during the access, at the
+                                         latest 8 cycles after its handshake, order free; geometry writes
+                                         end with PSLVERR.
 APB access during core reset             Ends with PSLVERR and no effect; an access whose handshake is
-                                         cut by a core reset also ends with PSLVERR.
+                                         cut by a core reset also ends with PSLVERR, unless the core
+                                         acknowledged it before the reset reached it (see `Resets`_).
 AXI read error                           The four entries are delivered marked; counted once.
 AXI write error                          The queue's fault flag is set; counted once.
 ======================================== ======================================
@@ -359,7 +365,9 @@ bridge sees the core leave reset through its own synchroniser.
   about 80 cycles after ``rst_n`` rises; ``enq_ready`` also needs
   ``CTRL.enable``.
 * An APB access while the core is in reset ends with ``apb_pslverr`` and no
-  effect.
+  effect. One that the core acknowledged before the reset reached it may end
+  without ``apb_pslverr`` within 4 ``pclk`` cycles after ``rst_n`` falls,
+  because its write was made before the reset.
 
 An APB reset alone (``presetn`` low) resets the APB bridge and nothing else. An
 access cut by it may or may not take effect, at most once. Registers keep

@@ -245,8 +245,8 @@ its own.
 All functional flip-flops reset synchronously, because no ASAP7 scan
 flip-flop has an asynchronous reset. ``rst_n`` and ``presetn`` each have their
 own synchroniser. The enqueue and dequeue handshake outputs are flip-flops
-reset by the core synchroniser's output, and the logic behind them is reset
-one cycle later and released one cycle earlier. Driving these outputs
+reset by the core synchroniser's output, and the logic behind them enters and
+leaves reset one cycle after them. Driving these outputs
 directly from the asynchronous ``rst_n`` would let a falling reset change them
 inside the setup window of descriptor fetch or the scheduler, which are not
 reset with the block. Only the AXI valids and readies are gated by ``rst_n``
