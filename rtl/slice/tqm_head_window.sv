@@ -1,8 +1,9 @@
 // Head window: two single-port banks, the write buffer and the refill buffer.
-// A dequeue read always owns its bank, and each buffer entry drains into a
-// bank that the dequeue leaves free, one entry per bank and cycle. A dequeue
-// of a slot that is still buffered takes the entry from the buffer in S0 and
-// the entry is dropped instead of written.
+// A dequeue read always owns its bank, and buffered entries drain into the
+// bank that the dequeue leaves free, one entry a bank and cycle. A dequeue of
+// a slot that is still buffered takes the entry from the buffer in S0, and the
+// entry is dropped instead of written. A slot's bank is its bit 0 XOR the
+// queue's bit 0, so dequeues of consecutive queues at one place alternate.
 module tqm_head_window
   import tqm_pkg::*;
 (
@@ -103,9 +104,13 @@ module tqm_head_window
     s1_captured <= capture_data;
   end
 
+  logic deq_bank;
+
+  assign deq_bank = deq_slot[0] ^ deq_qid[0];
+
   always_ff @(posedge clk) begin
     s1_from_buffer <= buffer_hit;
-    s1_bank        <= deq_slot[0];
+    s1_bank        <= deq_bank;
   end
 
   // A dequeue that finds no entry leaves its bank to the drain, so empty
@@ -113,8 +118,8 @@ module tqm_head_window
   // which keeps the buffer compare out of the bank control path.
   logic [1:0] deq_on_bank;
 
-  assign deq_on_bank[0] = deq_hit && !deq_slot[0];
-  assign deq_on_bank[1] = deq_hit && deq_slot[0];
+  assign deq_on_bank[0] = deq_hit && !deq_bank;
+  assign deq_on_bank[1] = deq_hit && deq_bank;
 
   // drain candidates, lowest index first in each buffer
   logic [1:0]         wb_candidate_valid;
@@ -134,7 +139,7 @@ module tqm_head_window
       wb_candidate_valid[b] = 1'b0;
       wb_candidate[b]       = '0;
       for (int i = WB - 1; i >= 0; i--) begin
-        if (wb_valid[i] && (wb_slot[i][0] == 1'(b))) begin
+        if (wb_valid[i] && ((wb_slot[i][0] ^ wb_qid[i][0]) == 1'(b))) begin
           wb_candidate_valid[b] = 1'b1;
           wb_candidate[b]       = 3'(i);
         end
@@ -144,7 +149,7 @@ module tqm_head_window
       rb_candidate_entry[b] = '0;
       for (int j = 1; j >= 0; j--) begin
         for (int k = 3; k >= 0; k--) begin
-          if (rb_valid[j][k] && ((rb_first[j][0] ^ 1'(k)) == 1'(b))) begin
+          if (rb_valid[j][k] && ((rb_first[j][0] ^ rb_qid[j][0] ^ 1'(k)) == 1'(b))) begin
             rb_candidate_valid[b] = 1'b1;
             rb_candidate_beat[b]  = 1'(j);
             rb_candidate_entry[b] = 2'(k);

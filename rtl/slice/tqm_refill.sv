@@ -66,11 +66,15 @@ module tqm_refill
   logic [ORT_W-1:0]  pipe_tag;
   logic [63:0]       index_word;
   logic [RING_INDEX_W-1:0] index_mask;
+  logic [RING_INDEX_W-1:0] ring_index;
   logic [RING_INDEX_W-1:0] next_index;
 
   assign reserve_ready = free_found && !pipe_valid && (!ar_valid || ar_taken_q);
+
+  // masked on every read, as in the spill engine
   assign index_mask    = ~({RING_INDEX_W{1'b1}} << ring_log);
-  assign next_index    = (index_word[RING_INDEX_W-1:0] + 1'b1) & index_mask;
+  assign ring_index    = index_word[RING_INDEX_W-1:0] & index_mask;
+  assign next_index    = (ring_index + 1'b1) & index_mask;
 
   tqm_rf_64x64 u_read_index (
     .clk           (clk),
@@ -130,7 +134,7 @@ module tqm_refill
     if (pipe_valid) begin
       ar_tag   <= TAG_W'(pipe_tag);
       ar_qid   <= pipe_qid;
-      ar_index <= index_word[RING_INDEX_W-1:0];
+      ar_index <= ring_index;
     end
   end
 

@@ -177,10 +177,14 @@ module tqm_spill_engine
   logic                    index_update;
   logic [63:0]             index_word;
   logic [RING_INDEX_W-1:0] index_mask;
+  logic [RING_INDEX_W-1:0] ring_index;
   logic [RING_INDEX_W-1:0] next_index;
 
+  // A stored index may still count in a larger ring from before a RING_LOG
+  // write, so it is masked on every read and not only when it advances.
   assign index_mask = ~({RING_INDEX_W{1'b1}} << ring_log);
-  assign next_index = (index_word[RING_INDEX_W-1:0] + 1'b1) & index_mask;
+  assign ring_index = index_word[RING_INDEX_W-1:0] & index_mask;
+  assign next_index = (ring_index + 1'b1) & index_mask;
 
   tqm_rf_64x64 u_write_index (
     .clk           (clk),
@@ -207,7 +211,7 @@ module tqm_spill_engine
       assembly_qid <= head_qid;
     end
     if (index_update) begin
-      assembly_index <= index_word[RING_INDEX_W-1:0];
+      assembly_index <= ring_index;
     end
   end
 
