@@ -26,8 +26,9 @@ coverage:
 
 # continuous integration: bench, mutants and coverage beside the slice flow
 # through global placement, its floorplan check and the early checks of both
-# levels
+# levels, then the tests of the clock skew check and the budget record
 ci:
 	$(MAKE) -j3 mutants coverage early-ci THREADS=7
+	$(MAKE) script-tests
 
 include flow/checks.mk

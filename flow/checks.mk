@@ -58,3 +58,38 @@ check-flat-timing: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEFS)
 
 check-clock-insertion: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEFS)
 	$(call CHECK_LOG,$(FLAT_ENV) scripts/flat_timing.sh clock $(FLAT_DIR),clock_insertion)
+
+# slice budget record from the flat slacks
+# This reads the pin slacks that check-flat-timing leaves in FLAT_DIR and
+# does not depend on that check, because a check that failed on slack is
+# just when a rebudget is needed. The budgets before come from the slice SDC
+# at BUDGET_BEFORE, the ones after from the working tree.
+BUDGET_BEFORE ?= HEAD
+BUDGET_RECORD ?= $(FLAT_DIR)/tqm_slice_budget.csv
+
+.PHONY: budget-record
+
+budget-record:
+	$(call CHECK_LOG,git show $(BUDGET_BEFORE):constraints/tqm_slice.sdc > $(CHECKS_DIR)/tqm_slice_before.sdc && tclsh scripts/budget_record.tcl -flat $(FLAT_DIR) -before $(CHECKS_DIR)/tqm_slice_before.sdc -before_name "constraints/tqm_slice.sdc at $$(git rev-parse --short $(BUDGET_BEFORE))" -after constraints/tqm_slice.sdc -after_name constraints/tqm_slice.sdc -out $(BUDGET_RECORD),budget_record)
+
+# own tests of the clock skew check and the budget record, in CI
+SKEW_PASS_CASES = pass chain
+SKEW_FAIL_CASES = unclocked no_clock no_derate two_sources reconverge xor no_register one_register twice no_arrival
+
+.PHONY: script-tests
+
+script-tests:
+	@mkdir -p $(CHECKS_DIR)/script_tests && cd $(CHECKS_ROOT) && \
+	for name in $(SKEW_PASS_CASES); do \
+	  CLOCK_SKEW_CASE=$$name sta -no_init -no_splash -exit tests/cases/clock_skew.tcl > $(CHECKS_DIR)/script_tests/skew_$$name.log 2>&1 \
+	    || { echo "clock skew case $$name failed, see $(CHECKS_DIR)/script_tests/skew_$$name.log"; exit 1; }; \
+	done; \
+	for name in $(SKEW_FAIL_CASES); do \
+	  if CLOCK_SKEW_CASE=$$name sta -no_init -no_splash -exit tests/cases/clock_skew.tcl > $(CHECKS_DIR)/script_tests/skew_$$name.log 2>&1; then \
+	    echo "clock skew case $$name passed where it must fail"; exit 1; fi; \
+	  grep -q '^FAIL: ' $(CHECKS_DIR)/script_tests/skew_$$name.log \
+	    || { echo "clock skew case $$name ended without its FAIL line"; exit 1; }; \
+	done; \
+	tclsh tests/cases/budget_record.tcl $(CHECKS_DIR)/script_tests/budget_record > $(CHECKS_DIR)/script_tests/budget_record.log 2>&1 \
+	  || { echo "budget record tests failed, see $(CHECKS_DIR)/script_tests/budget_record.log"; exit 1; }; \
+	echo "script tests: $(words $(SKEW_PASS_CASES) $(SKEW_FAIL_CASES)) clock skew cases and the budget record tests pass"
