@@ -137,7 +137,9 @@ set_false_path -hold -from [get_ports presetn]
 
 # The AXI valids and readies are gated by rst_n directly, one gate each,
 # because the interconnect shares rst_n and the synchronised reset reaches
-# their flops cycles late. They only have to fall before the second core
-# clock edge after rst_n falls, so the gate path gets two core periods.
+# their flops cycles late. rst_n falls at any phase, so a fall just before an
+# edge leaves one period to the next edge but one. Two periods less the AXI
+# output budget guarantee the third edge after the fall, which the interface
+# promises.
 set_max_delay [expr {2 * $core_period}] -from [get_ports rst_n] \
   -to [get_ports {axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready}] -ignore_clock_latency

@@ -211,7 +211,11 @@ Otherwise, and for a RING_LOG outside 1 to 12, a RING_LOG below
 log2(RING_CAPACITY), or a RING_CAPACITY outside 1 to 2^RING_LOG, the write ends
 with ``apb_pslverr`` and has no effect. To change the geometry, software
 drains every queue through the dequeue port, clears ``CTRL.enable``, waits for
-``STATUS.idle``, writes, and sets ``CTRL.enable`` again.
+``STATUS.idle``, writes, and sets ``CTRL.enable`` again. A queue's ring index
+is then its index before the write modulo 2^RING_LOG, so its next burst is
+written at that index of its own ring and read back from there (after RING_LOG
+12 to 2, a queue whose last burst went to index 19 writes its next one at
+index 0).
 
 TARGET and INTERVAL can be written at any time. A new value is used from a
 cycle during the APB access, at the latest 8 cycles after its handshake, and
@@ -352,8 +356,8 @@ cycles after ``rst_n`` rises may still end with ``apb_pslverr``, because the
 bridge sees the core leave reset through its own synchroniser.
 
 * The AXI valids and ``axi_bready`` and ``axi_rready`` fall as soon as ``rst_n``
-  falls, through one gate each, and in every case before the second ``clk``
-  edge after it.
+  falls, through one gate each, and in every case before the third ``clk``
+  edge after it, whatever the phase of the fall.
 * ``enq_ready``, ``deq_req_ready`` and ``deq_rsp_valid`` come from flip-flops
   on the two-stage reset synchroniser's output, so they fall on the third (in
   silicon the third or fourth) clock edge after ``rst_n`` falls, cleanly on an

@@ -100,10 +100,10 @@ Memories
 ============== ========================== ================================== ===============================
 memory         macro                      use                                organisation
 ============== ========================== ================================== ===============================
-head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0, row = {queue, place bits 2:1}
-                                          and move writes
-tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move     as the head window
-                                          reads
+head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0 XOR queue bit 0,
+                                          and move writes                    row = {queue, place bits 2:1}
+tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move     bank = place bit 0, row = {queue,
+                                          reads                              place bits 2:1}
 CoDel state A  ``fakeregfile_64x64``      first_above, count, last_count     one word a queue, written only by S2
 CoDel state B  ``fakeregfile_64x64``      drop_next, rec_inv_sqrt            one word a queue, written only by the law
 ring write     ``fakeregfile_64x64``      spill engine                       one word a queue
@@ -120,29 +120,34 @@ law-pending and fault bits.
 Head and tail banks
 ~~~~~~~~~~~~~~~~~~~
 
-The head window macros are single-port. A dequeue that finds its entry in the
-SRAM holds that bank for the cycle; one that finds nothing, or finds its entry
-in a buffer, leaves both banks free. Cut-through and move entries go through an eight-entry write buffer, and refill
-beats land in a separate two-beat refill buffer. Both drain into whichever bank
-the dequeue leaves free, at most one entry a bank and two a cycle. A dequeue
-whose entry is still in a buffer takes it from there. Because the refill
-buffer holds only two beats, the north band sends a slice a beat only against
-one of its two refill credits, and the slice returns a credit when the beat's
-four entries have left the buffer.
+The head window macros are single-port. A dequeue that finds its entry, in
+the SRAM or in a buffer, holds that entry's bank for the cycle, and one that
+finds nothing leaves both banks free. Holding the bank on a buffer hit keeps
+the buffer compare out of the path to the macro's enable. Cut-through and
+move entries go through an eight-entry write buffer, and refill beats land in
+a separate two-beat refill buffer. Both drain into whichever bank the dequeue
+leaves free, at most one entry a bank and two a cycle. A dequeue whose entry
+is still in a buffer takes it from there. Because the refill buffer holds only
+two beats, the north band sends a slice a beat only against one of its two
+refill credits, and the slice returns a credit when the beat's four entries
+have left the buffer.
+
+At one enqueue and one dequeue a cycle in one slice, every bank cycle is used,
+so the write buffer drains only if the dequeues leave each bank free about
+every other cycle. The bank of a head place is therefore its bit 0 XOR the
+queue's bit 0. Consider 64 queues with four entries each in head places 0
+to 3, dequeued in turn while each gets one enqueue a round. Every dequeue of a
+round reads place 0 and every enqueue writes place 4 of the same queue. Had
+the bank been the place bit alone, all of them would use bank 0, the writes
+would pile up in the buffer until the dequeues reached place 1, and the
+enqueue port would fall to about half rate. With the queue bit in the bank,
+queues 0, 1, 2 and so on read banks 0, 1, 0 and so on, so each write drains
+in the next cycle. Back-to-back dequeues of one queue still alternate banks.
 
 When the write buffer is full, an enqueue that would cut through goes to the
-tail window instead and is moved later. Without this, traffic concentrated in
-one slice stalls the enqueue port. Consider 64 queues with four entries each
-in head places 0 to 3, served in turn: every dequeue reads place 0 and every
-enqueue writes place 4, both in bank 0, so the writes pile up in the buffer
-until the dequeues reach bank 1. The plan's first buffer of four places filled
-under random one-slice traffic and held the enqueue port to about 830 enqueues
-per 1,000 cycles in the bench's ``single_slice`` run. Eight places, together
-with releasing the bank on a dequeue that misses, and moving a stalled tail
-ahead of the others, bring it to 1,000.
-
-The tail window is the mirror image. Enqueue writes always win their bank, and
-spill and move reads take the free bank.
+tail window instead and is moved later, with a stalled tail moved ahead of
+the others. The tail window keeps the place bit alone as its bank. Enqueue
+writes always win their bank, and spill and move reads take the free bank.
 
 Commit order
 ~~~~~~~~~~~~
@@ -429,8 +434,8 @@ Budgets count from the mean clock arrival at the slice's registers.
 direction  max     min     derivation
 ========== ======= ======= ======================================================
 input      400 ps  0 ps    station clock to output 55 ps, up to 110 um of wire with
-                           one repeater 63 ps, station clocked up to 50 ps after
-                           the slice: about 170 ps, so 230 ps stay with the spine.
+                           one repeater 63 ps, station clocked up to 30 ps after
+                           the slice: about 150 ps, so 250 ps stay with the spine.
                            Inside, 1,250 - 400 - 35 - 25 setup leaves 790 ps to
                            the first flip-flop, which is an edge register.
 output     500 ps  -30 ps  the station needs about 140 ps from the pin to its
