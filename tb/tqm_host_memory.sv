@@ -197,12 +197,25 @@ module tqm_host_memory
     write_response_t response;
     int     qid;
     int     index;
+    int     owner;
     longint burst;
     burst = longint'(address.addr >> 6);
     if (!decode(address.addr, qid, index)) begin
       report_error($sformatf("AXI write to %h outside the rings", address.addr));
-    end else if ((qid >> LQID_W) != int'(address.id)) begin
-      report_error($sformatf("AXI write of queue %0d with ID %0d", qid, address.id));
+    end else begin
+      if ((qid >> LQID_W) != int'(address.id)) begin
+        report_error($sformatf("AXI write of queue %0d with ID %0d", qid, address.id));
+      end
+
+      // Each descriptor carries its queue, which must own the ring that the address is in.
+      for (int k = 0; k < BURST_ENTRIES; k++) begin
+        owner = descriptor_qid(data[128*k +: DESC_W]);
+        if (owner != qid) begin
+          report_error($sformatf("AXI write to %h (ring %0d, index %0d, RING_LOG %0d) carries an entry of queue %0d",
+                                 address.addr, qid, index, ring_log, owner));
+          break;
+        end
+      end
     end
     if (reads_in_flight.exists(burst) && reads_in_flight[burst] > 0) begin
       report_error($sformatf("spill overwrites ring burst %0d of queue %0d while its read is outstanding", index, qid));
@@ -393,6 +406,8 @@ module tqm_host_memory
 
     if (!rst_n) begin
       abandon();
+      ring_base = '0;
+      ring_log = int'(RING_LOG_RESET);
       awready <= 0;
       wready <= 0;
       arready <= 0;

@@ -252,6 +252,7 @@ module tqm_tb;
   bit        last_cycle_r_beat = 0;
   int        last_r_slice = 0;
   longint    dut_marks = 0;
+  longint    window_empties = 0;
   longint    mark_cycle [$];
   int        mark_queue [$];
   bit        after_sweep = 0;
@@ -259,6 +260,12 @@ module tqm_tb;
   bit        first_reset_over = 0;
   bit        enable_set = 0;
   longint    enable_cleared_at = -1;
+
+  // empty answers in turns over one slice
+  int        turns_slice = -1;
+  longint    turns_from = -1;
+  longint    turns_misses = 0;
+  longint    turns_first_miss = -1;
 
   // previous response, for the stability rule
   bit                last_rsp_stalled = 0;
@@ -583,6 +590,19 @@ module tqm_tb;
         mark_cycle.push_back(accepted);
         mark_queue.push_back(int'(deq_rsp_qid));
       end
+      if (deq_rsp_empty) begin
+        if (in_window()) begin
+          window_empties++;
+        end
+        qid = int'(deq_rsp_qid);
+        if (turns_slice >= 0 && accepted >= turns_from && (qid >> LQID_W) == turns_slice
+            && sb.expected[qid].size() > 0 && sb.expected[qid][0].accepted <= accepted - SLICE_QUEUES) begin
+          turns_misses++;
+          if (turns_first_miss < 0) begin
+            turns_first_miss = accepted;
+          end
+        end
+      end
       sb.response(int'(deq_rsp_qid), deq_rsp_desc, deq_rsp_drop, deq_rsp_empty, cycle);
       responses++;
       if (!deq_rsp_empty) begin
@@ -758,6 +778,16 @@ module tqm_tb;
       if (!data[0]) begin
         enable_cleared_at = cycle;
       end
+    end
+
+    // the host memory decodes with the geometry that the block took
+    if (completed && !error) begin
+      case (addr)
+        REG_RING_BASE_LO: host.ring_base[31:0] = {data[31:6], 6'd0};
+        REG_RING_BASE_HI: host.ring_base[47:32] = data[15:0];
+        REG_RING_LOG:     host.ring_log = int'(data[3:0]);
+        default: ;
+      endcase
     end
   endtask
 
@@ -952,6 +982,7 @@ module tqm_tb;
     window_delivered = 0;
     window_r_beats = 0;
     window_backlog_enq = 0;
+    window_empties = 0;
     for (int s = 0; s < NUM_SLICES; s++) begin
       window_spills[s] = 0;
     end

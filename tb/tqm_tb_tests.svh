@@ -1370,7 +1370,8 @@
   // ---------------------------------------------------------------------------
   // Finding 3 of the design review: head places freed while a spill write is outstanding.
   // No move may overtake the burst in flight or deliver its entries twice. Then a ring
-  // filled to a capacity above 128 bursts, and spill claims that meet dequeues.
+  // filled to a capacity above 128 bursts, spill claims that meet dequeues, and rings
+  // made smaller after a queue has used part of a larger one.
 
   task automatic run_spill();
     longint writes_before;
@@ -1417,6 +1418,7 @@
     check_counters(1);
     deep_ring_limit();
     claim_meets_dequeue();
+    ring_log_decrease();
     check_counters(1);
   endtask
 
@@ -1516,6 +1518,86 @@
     wait_enqueues_taken(2000);
     host.write_latency = 30;
     drain(3000);
+  endtask
+
+  // clear CTRL.enable and wait for STATUS.idle
+  task automatic disable_until_idle();
+    logic [31:0] value;
+    longint      start;
+    apb_write(REG_CTRL, 0);
+    start = cycle;
+    do begin
+      apb_read(REG_STATUS, value);
+      if (cycle - start > 2000) begin
+        report_error("STATUS.idle never set after CTRL.enable was cleared");
+        break;
+      end
+    end while (!value[1]);
+  endtask
+
+  // Queue 0 spills to ring indices 0 to 19 of rings of 4,096 bursts, and the rings then
+  // shrink to four bursts. Queue 0's next burst goes to index 20 modulo 4 of its own ring.
+  // It must not land on the unread burst of queue 5, whose address is that of index 20 of
+  // queue 0 in the large ring. The host memory checks the ring of every write address.
+  localparam logic [AXI_ADDR_W-1:0] SMALL_RING_BASE = 48'h0000_1000_0000;
+  localparam int LARGE_RING_ENTRIES = WINDOW_SLOTS + 20 * BURST_ENTRIES;
+
+  function automatic bit unread_burst(logic [AXI_ADDR_W-1:0] addr);
+    longint burst;
+    burst = longint'(addr >> 6);
+    return host.burst_written.exists(burst) && host.burst_written[burst];
+  endfunction
+
+  task automatic ring_log_decrease();
+    longint writes_before;
+    wait_axi_quiet(1000);
+    disable_until_idle();
+    apb_write(REG_RING_BASE_LO, SMALL_RING_BASE[31:0]);
+    apb_write(REG_RING_BASE_HI, 32'(SMALL_RING_BASE[47:32]));
+    apb_write(REG_RING_LOG, 12);
+    apb_write(REG_RING_CAPACITY, 4096);
+    apb_write(REG_CTRL, 1);
+    host.write_latency = 4;
+    host.write_jitter = 0;
+    host.read_latency = 10;
+    host.read_jitter = 0;
+    wait_cycles(16);
+
+    // queue 0 through ring indices 0 to 19
+    writes_before = host.b_count;
+    offer_enqueues(0, LARGE_RING_ENTRIES, 1);
+    wait_enqueues_taken(200);
+    wait_spills(400);
+    if (host.b_count - writes_before != 20) begin
+      report_error($sformatf("ring_log: queue 0 spilled %0d bursts, expected 20", host.b_count - writes_before));
+    end
+    drain(1000);
+
+    // four bursts a queue
+    disable_until_idle();
+    apb_write(REG_RING_CAPACITY, 4);
+    apb_write(REG_RING_LOG, 2);
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+
+    // an unread burst of queue 5, then a burst of queue 0
+    writes_before = host.b_count;
+    offer_enqueues(5, WINDOW_SLOTS + BURST_ENTRIES, 1);
+    wait_enqueues_taken(100);
+    wait_spills(200);
+    offer_enqueues(0, WINDOW_SLOTS + BURST_ENTRIES, 1);
+    wait_enqueues_taken(100);
+    wait_spills(200);
+    if (host.b_count - writes_before != 2) begin
+      report_error($sformatf("ring_log: queues 5 and 0 spilled %0d bursts, expected one each", host.b_count - writes_before));
+    end
+    if (!unread_burst(SMALL_RING_BASE + ((5 << 2) + 0) * 64)) begin
+      report_error("ring_log: no unread burst at index 0 of queue 5");
+    end
+    if (!unread_burst(SMALL_RING_BASE + ((0 << 2) + 20 % 4) * 64)) begin
+      report_error("ring_log: no unread burst at index 0 of queue 0");
+    end
+    drain(1000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1801,13 +1883,63 @@
   // ---------------------------------------------------------------------------
   // Every enqueue and dequeue on one slice (second design review, finding 3), with read
   // data for one slice on consecutive cycles and in bursts of rvalid (first review,
-  // finding 4).
+  // finding 4). Last, enqueues and dequeues that take the queues of one slice in turn.
+
+  // One dequeue and one enqueue offered every cycle, both taking the 64 queues of a slice
+  // in turn, the enqueues a given number of queues ahead. Every queue starts with four
+  // entries in head places 0 to 3. The enqueue port must take one enqueue a cycle, and a
+  // dequeue must find a queue's entry once it is a whole turn old. The window opens settle
+  // cycles after the first dequeue.
+  localparam int TURN_SHORT = 300;
+
+  task automatic turns_in_one_slice(int slice, int ahead, int settle, int window_length);
+    string name;
+    int    turns;
+    name = (ahead == 0) ? "single_slice_turns" : $sformatf("single_slice_turns_%0d_ahead", ahead);
+
+    // four entries a queue
+    for (int k = 0; k < BURST_ENTRIES * SLICE_QUEUES; k++) begin
+      offer_enqueues((slice << LQID_W) | (k % SLICE_QUEUES), 1, 1);
+    end
+    wait_enqueues_taken(400);
+    wait_cycles(200);
+
+    // both sequences, longer than the window so that neither runs dry in it
+    turns = settle + window_length + SLICE_QUEUES;
+    turns_misses = 0;
+    turns_first_miss = -1;
+    turns_from = cycle;
+    turns_slice = slice;
+    for (int k = 0; k < turns; k++) begin
+      deq_list.push_back((slice << LQID_W) | (k % SLICE_QUEUES));
+      offer_enqueues((slice << LQID_W) | ((k + ahead) % SLICE_QUEUES), 1, 1);
+    end
+    wait_cycles(settle);
+    run_window(window_length);
+    enq_list.delete();
+    deq_list.delete();
+    wait_until_answered(200);
+    turns_slice = -1;
+
+    print_figure({name, "_enq_per_kcycle"}, 1000.0 * window_enq / window_length);
+    print_figure({name, "_empty_answers"}, real'(window_empties));
+    $display("INFO %s: slice %0d, %0d dequeues answered empty although the queue held an entry a turn old",
+             name, slice, turns_misses);
+    if (window_enq < window_length) begin
+      report_error($sformatf("%s: %0d enqueues in %0d cycles, expected one a cycle", name, window_enq, window_length));
+    end
+    if (turns_misses > 0) begin
+      report_error($sformatf("%s: %0d dequeues answered empty although the queue held an entry a turn old, first at cycle %0d",
+                             name, turns_misses, turns_first_miss));
+    end
+    drain(2000);
+  endtask
 
   task automatic run_single_slice();
     longint window_length;
     int     slice;
     window_length = 2000;
-    watchdog_cycles = 24000;
+    watchdog_cycles = 32000;
     start_up();
     configure(TARGET_RESET, INTERVAL_RESET, 6, 64);
     host.read_latency = 30;
@@ -1849,6 +1981,20 @@
     end
     host.gather_beats = 0;
     host.ready_percent = 100;
+    check_counters(1);
+
+    // queues in turn, after a reset so that every head window starts at place 0
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    host.read_latency = 20;
+    host.read_jitter = 0;
+    host.write_latency = 10;
+    host.write_jitter = 0;
+    turns_in_one_slice(6, 0, 500, 1000);
+    turns_in_one_slice(1, 1, TURN_SHORT, TURN_SHORT);
+    turns_in_one_slice(4, 17, TURN_SHORT, TURN_SHORT);
+    turns_in_one_slice(7, 32, TURN_SHORT, TURN_SHORT);
     check_counters(1);
   endtask
 
