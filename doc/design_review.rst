@@ -31,8 +31,9 @@ First review
                                   enqueue port
 6  Ports still accept after       The synchronised reset lags ``rst_n``    moderate Superseded by second review case 5            bench ``reset_core``
    ``rst_n`` falls                by two or three edges
-7  Ring geometry changed under    Ring size halved while a queue's write   moderate Geometry writable only when disabled and      bench ``regs``
-   traffic                        index is past the new end                         idle, else PSLVERR
+7  Ring geometry changed under    Ring size halved while a queue's write   moderate Geometry writable only when disabled and      bench ``regs``, ``spill``
+   traffic                        index is past the new end                         idle, else PSLVERR; ring indices masked to
+                                                                                    the new size on every read
 8  Top flip-flops clocked far     Stations 400 ps after the root, slice    serious  Top flip-flops clocked at the slice           clock insertion script;
    ahead of slice registers       registers 570 ps: 170 ps of skew                  registers' arrival                            flat hold timing (not yet run)
 9  Insertion budget ignored the   350 + 220 ps is 598.5 ps derated         moderate 340 + 210 = 550 ps, 578 ps derated            clock insertion script
@@ -60,9 +61,9 @@ Second review
 2  An empty response's effect on  A queue with a full ring gets an empty   serious  Empty response clears first_above and         bench ``codel``
    CoDel was undefined            response every round trip; the Linux              dropping only when the queue is empty
                                   rule would never let it be marked                 everywhere
-3  Head bank conflicts stall      Dequeues read place 0 and enqueues       serious  An enqueue that finds the write buffer full   bench ``single_slice``
-   enqueue in one slice           write place 4, both bank 0; the write             goes to the tail window and is moved later
-                                  buffer fills and enqueue stalls
+3  Head bank conflicts stall      Dequeues read place 0 and enqueues       serious  Head bank = place bit 0 XOR queue bit 0; an   bench ``single_slice``
+   enqueue in one slice           write place 4, both bank 0; the write             enqueue that finds the write buffer full      (random and in turn)
+                                  buffer fills and enqueue stalls                   goes to the tail window and is moved later
 4  Law-pending suppresses a due   Dropping queue with drop time 10,000     serious  Next drop time counts from the marking        bench ``codel``; reference
    mark after a late dequeue      served at 30,000: Linux's next time               dequeue's time; stated in the interface       model self-test
                                   12,896 is already past                            specification
@@ -99,6 +100,39 @@ from the requirements and the plan alone.
 7  Strap period is off the M6     5.2 / 0.064 = 81.25 tracks               minor    None: the straps are wide supply shapes that ``signoff`` grid and routing
    track grid                                                                       the router treats as obstructions, and the   checks (not yet run on the
                                                                                     top lands its vias on them by location       routed levels)
+== ============================== ======================================== ======== ============================================ ==============================
+
+Head bank and ring index review
+-------------------------------
+
+The head bank rule (place bit 0 XOR queue bit 0) and the ring index after a
+geometry write were reviewed in the same way, from the requirements, the plan
+and the interface alone. The reviewer's throughput figures come from a cycle
+model of the plan's rules, and the failing case of finding 1 was then run on
+the RTL with a bench probe outside the committed runs.
+
+== ============================== ======================================== ======== ============================================ ==============================
+#  finding                        failing case                             severity fix                                          covered by
+== ============================== ======================================== ======== ============================================ ==============================
+1  No bank map keeps one slice at Queues dequeued and enqueued in turn,    serious  None: at one enqueue and one dequeue a cycle  open (README and
+   full rate from every start     four entries each, odd queues' heads one          in one slice every bank cycle is used, so no  signoff/pending)
+                                  place ahead: every access of a round              static map covers every pointer state; the
+                                  uses one bank, 718 to 768 enqueues per            XOR map mends the state that equal traffic
+                                  1,000 cycles on the RTL; random head              leaves. A mend belongs in the tail path
+                                  pointers 951 to 997                               (moves that know the tail banks, or a spill
+                                                                                    of a stalled tail), which changes the queue
+                                                                                    rules and their models
+2  Geometry procedure lets a      Queues drained, then enqueues until the  moderate The interface's procedure clears             interface, Register map
+   spill start after idle         port closes; a tail spills after                  ``CTRL.enable`` before the drain
+                                  ``STATUS.idle`` was read and lands under
+                                  the new RING_LOG
+3  Drain order of the two head    A slow slice's refill beat waits for a   moderate None: the two buffers take turns at a free   open, not measured
+   buffers unstated               free bank, holds both credits, and its            bank; a beat whose slice has no credit can
+                                  next beat blocks the north band FIFO for          hold the north band's two-beat FIFO, and the
+                                  every slice                                       other slices' beats behind it, for a round
+4  Cut-through visibility not     An enqueue that finds the write buffer   minor    None: the interface's row states the          bench ``latency``
+   visible at the ports           full goes to the tail, so a dequeue two           cut-through condition; the bench checks
+                                  cycles later may be answered empty                visibility only where it holds
 == ============================== ======================================== ======== ============================================ ==============================
 
 Notes

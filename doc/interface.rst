@@ -210,9 +210,11 @@ accepts a write only while ``CTRL.enable`` is clear and ``STATUS.idle`` is set.
 Otherwise, and for a RING_LOG outside 1 to 12, a RING_LOG below
 log2(RING_CAPACITY), or a RING_CAPACITY outside 1 to 2^RING_LOG, the write ends
 with ``apb_pslverr`` and has no effect. To change the geometry, software
-drains every queue through the dequeue port, clears ``CTRL.enable``, waits for
-``STATUS.idle``, writes, and sets ``CTRL.enable`` again. A queue's ring index
-is then its index before the write modulo 2^RING_LOG, so its next burst is
+clears ``CTRL.enable``, drains every queue through the dequeue port, waits for
+``STATUS.idle``, writes, and sets ``CTRL.enable`` again. The port is closed
+first because an enqueue that arrived while the queues drained could still
+spill after ``STATUS.idle`` had been read. After the write, a queue's ring
+index is its index before the write modulo 2^RING_LOG, so its next burst is
 written at that index of its own ring and read back from there (after RING_LOG
 12 to 2, a queue whose last burst went to index 19 writes its next one at
 index 0).
