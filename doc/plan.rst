@@ -517,17 +517,20 @@ its SRAMs stacked two high (see Floorplan), and the top is now about
 RTL freeze
 ----------
 
-The RTL is frozen at commit ee1b214, the last change to rtl/. Sign-off has
-run on both levels (a whole slice run, and a top run that stopped before its
-routing and DRC checks), and flat timing has run on the routed data at SS (see
-the README for the runs and their misses). From here an RTL change needs a reason from a report, a review
-or a failing test, and its commit message names it.
+The RTL was frozen at commit ee1b214, once sign-off had run on both levels
+and flat timing on the routed data at SS. An RTL change since needs a reason
+from a report, a review or a failing test, and its commit message names it.
+Since then, cb902e8 made the slice's simulation checks wait for a first
+reset (the netlist did not change), and 660a0e7 masks the ring indices on
+every read and sets the head bank from the queue's bit 0 too, for two failing
+bench cases (runs ``spill`` and ``single_slice``). The table gives the figures
+of 660a0e7.
 
 ====================== ==========================================
-item                   value at freeze
+item                   value
 ====================== ==========================================
 ``ORT_DEPTH``          16
-slice logic cells      70,968 (75,706 synthesised, 11,096 flip-flops)
+slice logic cells      71,678 (76,516 synthesised, 11,096 flip-flops)
 spine cells            30,845 synthesised
 slice outline          149.472 x 193.05 um (53% at the first count)
 top outline            392.7 x 836.5 um

@@ -544,6 +544,9 @@ begin
     if next_s1.hit then
       slot := read_pointer;
       next_s1.slot := slot;
+      -- The modelled queue has an even number. An odd queue's banks are the
+      -- same two with their names swapped, which the other queues' symmetric
+      -- requests cover.
       bank_busy[slot % 2] := true;
       if BUFFER_HIT_IN_S0 then
         buffer_take(slot, found, seq);
