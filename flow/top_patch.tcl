@@ -197,8 +197,12 @@ set setup_floor 5.0
 # A register whose clock pin hangs on an inner net of its tree, among the
 # leaf buffers, sees that net's slow edge. Each register clock pin over the
 # target at SS (slower than TT, where the limit of 60 ps binds) on such a
-# net gets a buffer of its own beside it, of the tree's smallest size.
+# net gets a buffer of its own beside it, of the tree's smallest size. A pin
+# on a leaf net gets one only over a higher target, because the buffer delays
+# that register's clock against its neighbours' (T15 read 75.6 ps at SS and
+# 70.1 ps at TT on one such pin).
 set clock_slew_target 55.0
+set leaf_slew_target 60.0
 set clock_buffer BUFx4_ASAP7_75t_SL
 set clock_fixes 0
 foreach pin [all_registers -clock_pins] {
@@ -213,7 +217,7 @@ foreach pin [all_registers -clock_pins] {
       incr buffer_loads
     }
   }
-  if {!$buffer_loads} {
+  if {!$buffer_loads && $slew <= $leaf_slew_target} {
     puts [format "top_patch: clock pin %s at %.1f ps at SS is on a leaf net, left" [get_full_name $pin] $slew]
     continue
   }
