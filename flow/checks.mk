@@ -72,9 +72,10 @@ BUDGET_RECORD ?= $(FLAT_DIR)/tqm_slice_budget.csv
 budget-record:
 	$(call CHECK_LOG,git show $(BUDGET_BEFORE):constraints/tqm_slice.sdc > $(CHECKS_DIR)/tqm_slice_before.sdc && tclsh scripts/budget_record.tcl -flat $(FLAT_DIR) -before $(CHECKS_DIR)/tqm_slice_before.sdc -before_name "constraints/tqm_slice.sdc at $$(git rev-parse --short $(BUDGET_BEFORE))" -after constraints/tqm_slice.sdc -after_name constraints/tqm_slice.sdc -out $(BUDGET_RECORD),budget_record)
 
-# own tests of the clock skew check and the budget record, in CI
+# own tests of the clock skew check, the rst_n path report and the budget record, in CI
 SKEW_PASS_CASES = pass chain
 SKEW_FAIL_CASES = unclocked no_clock no_derate two_sources reconverge xor no_register one_register twice no_arrival
+RESET_FAIL_CASES = unbounded false cut
 
 .PHONY: script-tests
 
@@ -90,6 +91,14 @@ script-tests:
 	  grep -q '^FAIL: ' $(CHECKS_DIR)/script_tests/skew_$$name.log \
 	    || { echo "clock skew case $$name ended without its FAIL line"; exit 1; }; \
 	done; \
+	RESET_PATHS_CASE=pass RESET_PATHS_OUT=$(CHECKS_DIR)/script_tests sta -no_init -no_splash -exit tests/cases/reset_paths.tcl > $(CHECKS_DIR)/script_tests/reset_pass.log 2>&1 \
+	  || { echo "reset path case pass failed, see $(CHECKS_DIR)/script_tests/reset_pass.log"; exit 1; }; \
+	for name in $(RESET_FAIL_CASES); do \
+	  if RESET_PATHS_CASE=$$name RESET_PATHS_OUT=$(CHECKS_DIR)/script_tests sta -no_init -no_splash -exit tests/cases/reset_paths.tcl > $(CHECKS_DIR)/script_tests/reset_$$name.log 2>&1; then \
+	    echo "reset path case $$name passed where it must fail"; exit 1; fi; \
+	  grep -q '^FAIL: reset paths' $(CHECKS_DIR)/script_tests/reset_$$name.log \
+	    || { echo "reset path case $$name ended without its FAIL line"; exit 1; }; \
+	done; \
 	tclsh tests/cases/budget_record.tcl $(CHECKS_DIR)/script_tests/budget_record > $(CHECKS_DIR)/script_tests/budget_record.log 2>&1 \
 	  || { echo "budget record tests failed, see $(CHECKS_DIR)/script_tests/budget_record.log"; exit 1; }; \
-	echo "script tests: $(words $(SKEW_PASS_CASES) $(SKEW_FAIL_CASES)) clock skew cases and the budget record tests pass"
+	echo "script tests: $(words $(SKEW_PASS_CASES) $(SKEW_FAIL_CASES)) clock skew cases, $(words pass $(RESET_FAIL_CASES)) reset path cases and the budget record tests pass"

@@ -413,6 +413,56 @@ proc flat::summary {mode corner setup hold ports} {
   }
 }
 
+# Routed delay of the rst_n gate paths to the AXI valids and readies, which
+# the SDC bounds by a max delay. Each port must have exactly this path:
+# a port that no constrained path from rst_n reaches fails.
+namespace eval flat {
+  variable reset_axi_ports {axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready}
+}
+
+proc flat::reset_axi_paths {csv_path} {
+  variable reset_axi_ports
+  set source [get_ports -quiet rst_n]
+  if {$source eq ""} {
+    fail "reset paths: no port rst_n"
+  }
+  set rows {}
+  foreach name $reset_axi_ports {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      fail "reset paths: no port $name"
+    }
+    set ends [find_timing_paths -from $source -to $port -path_delay max -group_path_count 1]
+    if {[llength $ends] != 1} {
+      fail "reset paths: no constrained path from rst_n to $name"
+    }
+    set end [lindex $ends 0]
+    if {![$end is_path_delay]} {
+      fail "reset paths: the path from rst_n to $name is not bounded by a max delay"
+    }
+    set arrival [ps [$end data_arrival_time]]
+    set required [ps [$end data_required_time]]
+    set slack [ps [$end slack]]
+    if {abs($arrival) > 1e20 || abs($required) > 1e20} {
+      fail "reset paths: path from rst_n to $name is unconstrained"
+    }
+    lappend rows [list $name $arrival $required $slack]
+  }
+  file mkdir [file dirname $csv_path]
+  set csv [open $csv_path w]
+  puts $csv "port,delay_ps,required_ps,slack_ps"
+  puts ""
+  puts "rst_n gate paths (ps)"
+  puts [format "  %-12s %8s %8s %8s" port delay required slack]
+  foreach row $rows {
+    lassign $row name arrival required slack
+    puts $csv [format "%s,%.1f,%.1f,%.1f" $name $arrival $required $slack]
+    puts [format "  %-12s %8.1f %8.1f %8.1f" $name $arrival $required $slack]
+  }
+  close $csv
+  return $rows
+}
+
 # One session covers one corner and one mode. The SDC measures the clock
 # arrival while it is read, and a second mode in the same session would
 # join that measurement.
@@ -436,6 +486,9 @@ proc flat::run_timing {} {
   set csv $out/${mode}_${corner}_ports.csv
   set ports [port_slacks $csv]
   summary $mode $corner $setup $hold $ports
+  if {$mode eq "func"} {
+    reset_axi_paths $out/${mode}_${corner}_reset_axi.csv
+  }
   puts ""
   puts "Pin slacks written to $csv"
   puts "Run time [expr {[clock seconds] - $started}] s"
