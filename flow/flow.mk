@@ -272,13 +272,15 @@ $(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
 	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_8_route.$$kind; done)
 
-# The last ECO swaps drivers of slew pins for cells of the same outline
-# whose pins cover the old ones (top_swap.tcl), then cells on paths under a
+# The last ECO swaps clock gates that miss setup and their clock drivers to
+# other threshold voltages (top_swap_gates.tcl), drivers of slew pins for
+# cells of the same outline whose pins cover the old ones (top_swap.tcl),
+# then cells on paths under a
 # setup or hold aim for another threshold voltage (top_swap_timing.tcl), on
 # the final route's own extraction, and makes the swaps on the routed
 # database without new wires (top_swap_apply.tcl).
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_8_route.odb FORCE
-	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_swap.tcl $(FLOW_DIR)/top_swap_timing.tcl $(FLOW_DIR)/top_swap_apply.tcl,,$(call TOP_STAGE,6_8_swap,top_swap.tcl) && \
+	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_swap.tcl $(FLOW_DIR)/top_swap_gates.tcl $(FLOW_DIR)/top_swap_timing.tcl $(FLOW_DIR)/top_swap_apply.tcl,,$(call TOP_STAGE,6_8_swap,top_swap.tcl) && \
 	  $(call TOP_STAGE,6_8_swap_apply,top_swap_apply.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE

@@ -220,6 +220,7 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
+source $::env(FLOW_DIR)/top_swap_gates.tcl
 set drivers [dict create]
 foreach pin [slew_violators] {
   foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {

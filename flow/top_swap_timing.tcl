@@ -5,48 +5,18 @@
 # outputs into station 0's write stage, where this stage's own extraction
 # read setup at least +4.1 ps and the same hold. So setup aims higher here
 # than at the earlier ECO. Every change is a threshold voltage of the same
-# layout (covers in top_swap.tcl), so every wire stays as routed.
-set final_setup_aim 12.0
-set final_hold_aim 3.0
+# layout (covers in top_swap.tcl), so every wire stays as routed. The aims
+# (12 ps of setup, 3 ps of hold), vt_other and failing_paths are set in
+# top_swap_gates.tcl, which runs before the slew swaps.
 
-proc vt_other {master step} {
-  global db vt_order
-  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
-    return NULL
-  }
-  set index [expr {[lsearch $vt_order $vt] + $step}]
-  if {$index < 0 || $index >= [llength $vt_order]} {
-    return NULL
-  }
-  set other [$db findMaster ${base}_ASAP7_75t_[lindex $vt_order $index]]
-  if {$other eq "NULL" || ![covers $master $other]} {
-    return NULL
-  }
-  return $other
-}
 # Logic, delay cells and flip-flops off the clock tree; not latches, clock
-# gates or macros.
+# gates or macros (clock gates have a step of their own, top_swap_gates.tcl).
 proc vt_swappable {iterm} {
   if {$iterm eq "NULL" || $iterm eq ""} { return 0 }
   set master [[$iterm getInst] getMaster]
   if {[regexp {^(DHL|DLL|ICG)} [$master getName]] || [$master getType] ne "CORE"} { return 0 }
   set net [$iterm getNet]
   return [expr {$net ne "NULL" && [$net getSigType] ne "CLOCK"}]
-}
-# endpoints under an aim, each with the output pins of its worst path
-proc failing_paths {kind aim} {
-  set failing {}
-  foreach path [find_timing_paths -path_delay $kind -slack_max $aim \
-                  -group_path_count 2000 -endpoint_path_count 1] {
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      lappend pins $pin
-    }
-    lappend failing [get_property $path endpoint] $pins
-  }
-  return $failing
 }
 # One step: each cell on a failing path may take the next threshold voltage
 # (faster for setup, slower for hold), kept where the endpoint gains and, at
@@ -120,4 +90,12 @@ proc timing_step {kind} {
 }
 set setup_swaps [timing_step max]
 set hold_swaps [timing_step min]
+# The clock gate step again, now that the paths into the registers behind a
+# gate have gained setup, and the timing steps once more after a gate swap.
+set late_gate_swaps [gate_step]
+puts "top_swap: $late_gate_swaps swaps at clock gates after the timing steps"
+if {$late_gate_swaps} {
+  incr setup_swaps [timing_step max]
+  incr hold_swaps [timing_step min]
+}
 puts "top_swap: $setup_swaps cells to a faster threshold voltage for setup, $hold_swaps to a slower one for hold"
