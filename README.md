@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T15 (slice before 660a0e7)](runs/top_t15_routed.png)
+![Routed top, run T17 (on S13, the slice of the present RTL)](runs/top_t17_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -34,40 +34,38 @@ figures in `runs/signoff.csv`). Setup is +5.4 ps at SS and hold +0.66 ps at
 FF, no pin is over a limit, the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker (see `runs/runs.rst`, S13).
 
-The top has not been laid out on S13 yet. Run T17 (`make top-groute
-THREADS=8`, commit 557e66f) has taken it through global route, without
-overflow, at -49.2 ps of setup and +4.4 ps of hold at SS on the global
-route's estimate (T15: -32.5 and +4.9 ps); its database is in the build
-folder, and detailed routing, the ECO, the patch rounds and sign-off are to
-come (see `runs/runs.rst`, T17). The top patch now gives a register clock pin
-on a leaf net a buffer of its own above 60 ps at SS (commit d0a604a), for
-T15's clocks miss; it has not run yet. Its last complete
-layout, T16 on S12's views, carries the slice of the RTL before 660a0e7 (the
-top's own RTL has not changed), so every top figure below is of that earlier
-design. T15 (`make top-gds THREADS=12`, flow f511b50) ended `SIGNOFF FAIL
-parma_tqm` at commit 0018fbb (`--record`, 26 checks pass, DRC, LVS, routing,
-IR and electrical among them) on slack and clocks. T16 is T15 with the last
-ECO stage's threshold-voltage swaps (commit 69b0eaa); its run `--only
-slack,clocks,electrical,lvs` at 04e91a3 read setup +4.6 ps at SS and hold
-+1.5 ps at FF with every timing item met, and clocks open (one clock pin at
-70.1 ps at TT against 60 ps, on a leaf net). Flat timing of T16 with S12
-(CRPR on): func SS passes (+4.2 / +19.9 ps), func FF hold -2.2 ps and shift
-FF hold -1.0 ps on the `deq_req_qid[6]` port path counted from the flat mean,
-every slice pin positive; shift SS not run. The clock insertion check last ran
-on T9 (878.9 ps against 590 ps, the trunk alone reaching the slice clock pins
-at 565 to 601 ps), and its skew figure of then, 130.4 ps, was the spread of
-late arrivals. The check now takes skew as one register's late arrival less
-another's early arrival, less common-path pessimism (commit 154ec2e), and has
-not run on any layout since.
+The top (`parma_tqm`) is laid out on S13 (run T17) and is not signed off.
+`make top-gds THREADS=12` (commit 2a7c654) took T17 from its global route
+through detailed routing, the ECO, both patch rounds and the last swaps, and
+the last stage ran again with the clock gate step of commit df0ac7d, which
+took the north band's head gate from -25.2 to +7.7 ps of setup at SS (see
+`runs/runs.rst`, T17). Its sign-off ran as `signoff run
+signoff/parma_tqm.toml -j 8 --only` on every layout, LVS and timing check
+but DRC (commit df0ac7d, out `build/signoff/parma_tqm_t17`, no `--record`):
+placement, crossings, LVS, grid, parasitics, corners, macros, power, sdc,
+constrained, exceptions and IR (0.64% on VDD) pass; clocks passes on every
+item, and fails only on its pending row, which named T15's clock pin miss
+and is now removed; slack fails on hold at FF (-6.3 ps, six enqueue port
+input endpoints into `u_enq_port`) and electrical on one slew pin (578.6 ps
+on `slew_patch51866/A`, a buffer of the second patch round at the far end of
+a 155 um wire). Setup passes at SS, TT and FF. The run was stopped during
+its routing check after 1 h 25 min, to free memory for flat timing, so
+routing, levels and goals were not judged. A whole run with `--record`,
+started first at df0ac7d, was stopped by the kernel for memory while a flat
+timing session ran beside it, after size, design, equiv, structure, rtl,
+bench and coverage had passed in it; DRC, mutants and gatesim have not run
+on T17, and `runs/signoff.csv` holds no T17 figure. The top's mutant draw
+ran in CI on the present RTL (28 of 30).
 
-Open, besides the items in `signoff/pending`: the top on S13 through its
-sign-off, flat timing in all four sessions and the clock insertion check on
-that assembly, the one rebudget from its flat timing with the budget record
-(`make budget-record`, not made), and the routed delay of the five `rst_n`
-gate paths to the AXI outputs (not recorded; T17's global route estimates
-1,102 to 1,183 ps at SS against the bound of 1,820 ps). `make signoff` has not run in
-one go from a clean checkout; the levels are built one make target at a time
-for memory.
+The five `rst_n` gate paths to the AXI valids and readies read 1,073.2 to
+1,135.5 ps at SS in T17's sign-off (840.1 to 902.7 ps at TT), against the
+bound of two periods less the 680 ps output budget (1,820 ps), which holds
+the interface's third `clk` edge after `rst_n` falls (see `runs/runs.rst`,
+T17). Flat timing, the clock insertion check and the budget record have not
+run on T17 (`signoff/pending`).
+
+`make signoff` has not run in one go from a clean checkout; the levels are
+built one make target at a time for memory.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -81,20 +79,20 @@ for memory.
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI at 557e66f; S13 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.4 ps at SS) | S13 sign-off |
 | slice hold, routed | 0 | met (+0.66 ps at FF) | S13 sign-off |
-| top setup and hold, routed | 0 | slice before 660a0e7: T15 setup -3.4 ps at SS (6 endpoints), hold -1.5 ps at FF (3 endpoints); T16 met at SS, TT and FF in both modes, setup +4.6 ps at SS, hold +1.5 ps at FF; not yet laid out on S13 | T15 sign-off at 0018fbb; T16 sign-off (`--only`) at 04e91a3 |
-| top routing and DRC | 0 | slice before 660a0e7: DRC no judged marker on 672 of 3,360 windows, LVS passes, routing no open, short or violation | T15 sign-off at 0018fbb |
-| top clock pins, slew | 60 ps at TT | slice before 660a0e7: 70.1 ps on `g_station[2]/slice_rst_n` (2 of 9,175 pins over), on T15 and T16 | T15 sign-off at 0018fbb; T16 sign-off (`--only`) at 04e91a3 |
+| top setup and hold, routed | 0 | T17: setup met at SS, TT and FF in both modes (+21.8 ps at SS); hold -6.3 ps at FF in both modes, 6 endpoints (enqueue port inputs into `u_enq_port`), open | T17 sign-off (`--only`) at df0ac7d |
+| top routing and DRC | 0 | T17: LVS passes, routing not judged (its check was stopped with the run; both detailed routes ended with no violation); DRC not run on T17. T15 (slice before 660a0e7): DRC no judged marker on 672 of 3,360 windows | T17 sign-off (`--only`) at df0ac7d; T15 sign-off at 0018fbb |
+| top clock pins, slew | 60 ps at TT | T17: clocks check passes; the patch gave 9 register clock pins a buffer of their own, among them leaf-net pins (T15's miss) | T17 sign-off (`--only`) at df0ac7d |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 71,678 | S13 sign-off |
-| SLVT share | 28% | slice 21.5%, top 20.7% (final, slice before 660a0e7) | S13 (`make check-slvt-slice`), T15 and T16 (`make check-slvt-top`) |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479, T15), shift passes | S13, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
+| SLVT share | 28% | slice 21.5%, top 20.7% (T15, slice before 660a0e7; not read on T17) | S13 (`make check-slvt-slice`), T15 and T16 (`make check-slvt-top`) |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479, T15; not run on T17), shift passes | S13, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | not run on a layout of the present RTL; T9 (slice before 660a0e7): insertion 878.9 ps, fails (the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted); its skew figure, 130.4 ps, was the spread of late arrivals, which the check no longer reports | clock insertion check on T9 with S11, checkout at cb94c43 |
 | flat setup and hold | 0 | not run on the present design. T16 with S12 (slice before 660a0e7): func FF setup +187.4 ps, hold -2.2 ps (`deq_req_qid[6]` into `u_deq_port.send_valid[4]`, port path counted from the flat mean), every slice pin positive; func SS setup +4.2 ps, hold +19.9 ps (passes); shift FF hold -1.0 ps on the same port path; shift SS not run | flat timing check, T16 sessions at 04e91a3 (working checkout) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.66% (T15, slice before 660a0e7) | S13, T15 sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T17) | S13 sign-off; T17 sign-off (`--only`) at df0ac7d |
 | slice power, workload | | 68.3 mW | S13 sign-off |
-| top power, workload, TT | | 554.6 mW (slice before 660a0e7) | T15 sign-off |
+| top power, workload, TT | | T17: the power check passes, its total not read (the stopped run wrote no report); T15 (slice before 660a0e7): 554.6 mW | T17 sign-off (`--only`) at df0ac7d; T15 sign-off |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -110,21 +108,23 @@ and, for `make model`, rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
-| `make ci` | bench, mutants and coverage through `signoff`, the slice flow through global placement with its floorplan check, `signoff --early` on both levels, then `make script-tests` (the clock skew check's and the budget record's own cases in `tests/cases`) |
+| `make ci` | bench, mutants and coverage through `signoff`, the slice flow through global placement with its floorplan check, `signoff --early` on both levels, then `make script-tests` (the own cases of the clock skew check, the `rst_n` path report and the budget record in `tests/cases`) |
 | `make bench`, `make coverage` | the testbench's twelve runs, and coverage, through `signoff` |
 | `make model` | the two Murphi models and the reference model's checks (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
 | `make slice-eco`, `make top-eco` | the timing ECO on the routed database: parasitics extracted from the wires, setup repaired by threshold-voltage swaps that keep every wire |
-| `make top-patch`, `top-route`, `top-patch2`, `top-route2`, `top-final` | the top's patch after its ECO: first round (new and resized cells, global route of their nets), its detailed route with fill and the supply-via replacement (`6_6_route`), the second round on that route's extraction, its route with the vias replaced again (`6_8_route`), and the last swaps without new wires (`6_final`): slow drivers for cells of the same outline, then threshold voltages on paths under a setup or hold aim. Each route among kept wires first frees pins that a kept wire ends on at a routing grid line, and runs in at most three sessions should the router still stop on a pin without access point |
+| `make top-patch`, `top-route`, `top-patch2`, `top-route2`, `top-final` | the top's patch after its ECO: first round (new and resized cells, global route of their nets), its detailed route with fill and the supply-via replacement (`6_6_route`), the second round on that route's extraction, its route with the vias replaced again (`6_8_route`), and the last swaps without new wires (`6_final`): clock gates that miss setup, and their clock drivers, to other threshold voltages, slow drivers for cells of the same outline, then threshold voltages on paths under a setup or hold aim, and the clock gates once more. Each route among kept wires first frees pins that a kept wire ends on at a routing grid line, and runs in at most three sessions should the router still stop on a pin without access point |
 | `make slice-views` | the slice's abstract, timing views at SS, TT and FF (one session each, every pin with the kit's 320 ps slew limit), netlist and SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks (`SIGNOFF_CHECKS` in `flow/checks.mk`) |
-| `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases |
+| `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases; the flat timing's func sessions also write the routed delay of the five `rst_n` gate paths (`build/flat/func_CORNER_reset_axi.csv`) |
 | `make budget-record` | the slice budget record (budgets before, from the slice SDC at `BUDGET_BEFORE`, and after, with every slice port's flat slack in the eight copies at SS and FF in both modes) from the flat timing sessions' port tables |
 
 A build needs about 28 GB of memory for the slice's detailed routing and 41 to 43 GB
 for the top's (runs S9, T7 and T13), and a flat timing session with CRPR over 27
 GB, so nothing large may run beside them. A sign-off run takes 11 to 17 GB,
-and CI peaks near 40 GB. Detailed
+and CI peaks near 40 GB. On T17 a flat session beside a top sign-off run ran
+the machine out of memory twice: once the kernel stopped the sign-off run,
+once the flat session. Detailed
 routing repeats exactly only at the same thread count; the runs in `runs/`
 name theirs.
