@@ -61,8 +61,15 @@ The five `rst_n` gate paths to the AXI valids and readies read 1,073.2 to
 1,135.5 ps at SS in T17's sign-off (840.1 to 902.7 ps at TT), against the
 bound of two periods less the 680 ps output budget (1,820 ps), which holds
 the interface's third `clk` edge after `rst_n` falls (see `runs/runs.rst`,
-T17). Flat timing, the clock insertion check and the budget record have not
-run on T17 (`signoff/pending`).
+T17); the flat timing's func SS session reads the same five figures. Flat
+timing of T17 with S13 ran in func mode (`make check-flat-timing`, stopped
+after func SS for the session's time, and `scripts/flat_timing.sh timing
+build/flat FF func`): func SS passes (setup +4.5 ps inside slice 0, hold
++13.6 ps, every slice pin at +103.6 ps of setup and +110.3 ps of hold or
+more); func FF misses hold by 15.8 ps on `enq_desc[5]` into
+`u_enq_port.send_desc[5]`, an enqueue port input like sign-off's six, with
+every slice pin positive (+47.2 ps of hold at least). The shift sessions, the clock insertion check and the
+budget record have not run on T17 (`signoff/pending`).
 
 `make signoff` has not run in one go from a clean checkout; the levels are
 built one make target at a time for memory.
@@ -85,11 +92,11 @@ built one make target at a time for memory.
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
 | top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
 | slice logic cells | 72,000 at most | 71,678 | S13 sign-off |
-| SLVT share | 28% | slice 21.5%, top 20.7% (T15, slice before 660a0e7; not read on T17) | S13 (`make check-slvt-slice`), T15 and T16 (`make check-slvt-top`) |
+| SLVT share | 28% | slice 21.5%, top 21.0% (12,659 of 60,156 cells) | S13 (`make check-slvt-slice`), T17 (`make check-slvt-top` at 05bcdf4) |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479, T15; not run on T17), shift passes | S13, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | not run on a layout of the present RTL; T9 (slice before 660a0e7): insertion 878.9 ps, fails (the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted); its skew figure, 130.4 ps, was the spread of late arrivals, which the check no longer reports | clock insertion check on T9 with S11, checkout at cb94c43 |
-| flat setup and hold | 0 | not run on the present design. T16 with S12 (slice before 660a0e7): func FF setup +187.4 ps, hold -2.2 ps (`deq_req_qid[6]` into `u_deq_port.send_valid[4]`, port path counted from the flat mean), every slice pin positive; func SS setup +4.2 ps, hold +19.9 ps (passes); shift FF hold -1.0 ps on the same port path; shift SS not run | flat timing check, T16 sessions at 04e91a3 (working checkout) |
+| clock insertion and skew through both levels | 590 ps, 100 ps | not run on T17 (the layout of the present RTL); T9 (slice before 660a0e7): insertion 878.9 ps, fails (the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted); its skew figure, 130.4 ps, was the spread of late arrivals, which the check no longer reports | clock insertion check on T9 with S11, checkout at cb94c43 |
+| flat setup and hold | 0 | T17 with S13: func SS setup +4.5 ps, hold +13.6 ps (passes), every slice pin positive; func FF setup +179.8 ps, hold -15.8 ps (`enq_desc[5]` into `u_enq_port.send_desc[5]`, an enqueue port input), every slice pin positive (hold +47.2 ps at least); shift SS and FF not run | flat timing check, T17 sessions at 05bcdf4 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T17) | S13 sign-off; T17 sign-off (`--only`) at df0ac7d |
 | slice power, workload | | 68.3 mW | S13 sign-off |
 | top power, workload, TT | | T17: the power check passes, its total not read (the stopped run wrote no report); T15 (slice before 660a0e7): 554.6 mW | T17 sign-off (`--only`) at df0ac7d; T15 sign-off |
