@@ -63,7 +63,7 @@ bound of two periods less the 680 ps output budget (1,820 ps), which holds
 the interface's third `clk` edge after `rst_n` falls (see `runs/runs.rst`,
 T17); the flat timing's func SS session reads the same five figures. Flat
 timing of T17 with S13 ran in func mode (`make check-flat-timing`, stopped
-after func SS for the session's time, and `scripts/flat_timing.sh timing
+after func SS for lack of time, and `scripts/flat_timing.sh timing
 build/flat FF func`): func SS passes (setup +4.5 ps inside slice 0, hold
 +13.6 ps, every slice pin at +103.6 ps of setup and +110.3 ps of hold or
 more); func FF misses hold by 15.8 ps on `enq_desc[5]` into
