@@ -68,8 +68,10 @@ build/flat FF func`): func SS passes (setup +4.5 ps inside slice 0, hold
 +13.6 ps, every slice pin at +103.6 ps of setup and +110.3 ps of hold or
 more); func FF misses hold by 15.8 ps on `enq_desc[5]` into
 `u_enq_port.send_desc[5]`, an enqueue port input like sign-off's six, with
-every slice pin positive (+47.2 ps of hold at least). The shift sessions, the clock insertion check and the
-budget record have not run on T17 (`signoff/pending`).
+every slice pin positive (+47.2 ps of hold at least). The clock insertion check on T17 reads 877.6 ps of insertion
+against 590 ps and 186.7 ps of skew against 100 ps (late less early, less
+common-path pessimism), both misses. The shift sessions and the budget
+record have not run on T17 (`signoff/pending`).
 
 `make signoff` has not run in one go from a clean checkout; the levels are
 built one make target at a time for memory.
@@ -95,7 +97,7 @@ built one make target at a time for memory.
 | SLVT share | 28% | slice 21.5%, top 21.0% (12,659 of 60,156 cells) | S13 (`make check-slvt-slice`), T17 (`make check-slvt-top` at 05bcdf4) |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479, T15; not run on T17), shift passes | S13, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | not run on T17 (the layout of the present RTL); T9 (slice before 660a0e7): insertion 878.9 ps, fails (the trunk alone reaches the slice clock pins at 565 to 601 ps against 357 ps budgeted); its skew figure, 130.4 ps, was the spread of late arrivals, which the check no longer reports | clock insertion check on T9 with S11, checkout at cb94c43 |
+| clock insertion and skew through both levels | 590 ps, 100 ps | T17 with S13: insertion 877.6 ps, skew 186.7 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | clock insertion check on T17 at 8358a9b |
 | flat setup and hold | 0 | T17 with S13: func SS setup +4.5 ps, hold +13.6 ps (passes), every slice pin positive; func FF setup +179.8 ps, hold -15.8 ps (`enq_desc[5]` into `u_enq_port.send_desc[5]`, an enqueue port input), every slice pin positive (hold +47.2 ps at least); shift SS and FF not run | flat timing check, T17 sessions at 05bcdf4 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T17) | S13 sign-off; T17 sign-off (`--only`) at df0ac7d |
 | slice power, workload | | 68.3 mW | S13 sign-off |
