@@ -272,6 +272,20 @@ $(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
 	  $(call TOP_STAGE,6_final_vias,top_pdn_vias.tcl) && \
 	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_8_route.$$kind; done)
 
+# The third round (top_patch_last.tcl) starts from the second round's routed
+# database and its own extraction, reads the extraction before the SDC, as
+# sign-off does, and adds delay cells at hold endpoints and buffers on nets
+# over the slew limit. top_route_last.tcl routes its nets, and
+# top_pdn_vias.tcl replaces the supply vias again (6_10_route).
+$(TOP_DIR)/6_9_patch.odb: $(TOP_DIR)/6_8_route.odb $(TOP_DIR)/6_7_patch.odb FORCE
+	@$(call stage,$@,$< $(TOP_DIR)/6_7_patch.odb $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_extract_last.tcl $(FLOW_DIR)/top_patch_last.tcl,,$(call TOP_STAGE,6_8_route_extract,top_extract_last.tcl) && \
+	  $(call TOP_STAGE,6_9_patch,top_patch_last.tcl))
+
+$(TOP_DIR)/6_10_route.odb: $(TOP_DIR)/6_9_patch.odb FORCE
+	@$(call stage,$@,$< $(SETUP) $(FLOW_DIR)/top_route_last.tcl $(TOP_ROUTE_FILES) $(FLOW_DIR)/top_pdn_vias.tcl,,$(call TOP_ROUTE,6_10_route,top_route_last.tcl) && \
+	  $(call TOP_STAGE,6_10_route_vias,top_pdn_vias.tcl) && \
+	  for kind in odb def v; do mv $(TOP_DIR)/6_final.$$kind $(TOP_DIR)/6_10_route.$$kind; done)
+
 # The last ECO swaps clock gates that miss setup and their clock drivers to
 # other threshold voltages (top_swap_gates.tcl), drivers of slew pins for
 # cells of the same outline whose pins cover the old ones (top_swap.tcl),
@@ -279,14 +293,14 @@ $(TOP_DIR)/6_8_route.odb: $(TOP_DIR)/6_7_patch.odb FORCE
 # setup or hold aim for another threshold voltage (top_swap_timing.tcl), on
 # the final route's own extraction, and makes the swaps on the routed
 # database without new wires (top_swap_apply.tcl).
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_8_route.odb FORCE
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_10_route.odb FORCE
 	@$(call stage,$@,$< $(SLICE_VIEW_FILES) $(TOP_SDC) $(SETUP) $(FLOW_DIR)/top_swap.tcl $(FLOW_DIR)/top_swap_gates.tcl $(FLOW_DIR)/top_swap_timing.tcl $(FLOW_DIR)/top_swap_apply.tcl,,$(call TOP_STAGE,6_8_swap,top_swap.tcl) && \
 	  $(call TOP_STAGE,6_8_swap_apply,top_swap_apply.tcl))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(SLICE_DIR)/6_final.gds FORCE
 	@$(call stage,$@,$(filter-out FORCE,$^),,$(call gds,$(TOP_DIR),parma_tqm,$(SLICE_VIEWS)/tqm_slice.lef,$(SLICE_DIR)/6_final.gds))
 
-.PHONY: top-cts top-groute top-droute top-eco top-patch top-route top-patch2 top-route2 top-final top-gds
+.PHONY: top-cts top-groute top-droute top-eco top-patch top-route top-patch2 top-route2 top-patch3 top-route3 top-final top-gds
 top-cts: $(TOP_DIR)/6_1_cts.odb
 top-groute: $(TOP_DIR)/6_2_groute.odb
 top-droute: $(TOP_DIR)/6_3_droute.odb
@@ -295,6 +309,8 @@ top-patch: $(TOP_DIR)/6_5_patch.odb
 top-route: $(TOP_DIR)/6_6_route.odb
 top-patch2: $(TOP_DIR)/6_7_patch.odb
 top-route2: $(TOP_DIR)/6_8_route.odb
+top-patch3: $(TOP_DIR)/6_9_patch.odb
+top-route3: $(TOP_DIR)/6_10_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 

@@ -1,19 +1,21 @@
 # Last top ECO, first session: drive swaps that keep every wire
 set corners {SS FF}
-set database 6_8_route.odb
+set database 6_10_route.odb
 source $::env(FLOW_DIR)/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc constraints/parma_tqm.sdc
 
 # Extraction rewrites the wires in this session's database, so we only
-# write the list of swaps here and top_swap_apply.tcl makes them.
+# write the list of swaps here and top_swap_apply.tcl makes them. The SDC
+# comes after the parasitics, as in sign-off, because at_mean_arrival
+# chooses its reference pin from the arrivals that it finds.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_8_route.spef
+write_spef $build/6_10_route.spef
 foreach scene $corners {
-  read_spef -corner $scene $build/6_8_route.spef
+  read_spef -corner $scene $build/6_10_route.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/parma_tqm.sdc
 
 # A cell swap marks its nets for the global router, which crashes on a
 # database loaded without a global route (as in eco.tcl), so the router is

@@ -1,5 +1,5 @@
 # Last top ECO, second session: top_swap.tcl's swaps on the routed database
-set database 6_8_route.odb
+set database 6_10_route.odb
 source $::env(FLOW_DIR)/setup.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
