@@ -213,11 +213,14 @@ with ``apb_pslverr`` and has no effect. To change the geometry, software
 clears ``CTRL.enable``, drains every queue through the dequeue port, waits for
 ``STATUS.idle``, writes, and sets ``CTRL.enable`` again. The port is closed
 first because an enqueue that arrived while the queues drained could still
-spill after ``STATUS.idle`` had been read. After the write, a queue's ring
-index is its index before the write modulo 2^RING_LOG, so its next burst is
-written at that index of its own ring and read back from there (after RING_LOG
-12 to 2, a queue whose last burst went to index 19 writes its next one at
-index 0).
+spill after ``STATUS.idle`` had been read. After the write, a queue's next
+burst is written to index (i + 1) mod 2^min(L, RING_LOG) of its own ring and
+read back from there, where i is the index of its last burst and L the
+RING_LOG under which that burst was written. A queue without a burst since
+reset starts at index 0. For example, after RING_LOG 12 to 2, a queue whose
+last burst went to index 19 writes its next one at index 0. After RING_LOG
+12, 2 and then 6, with no burst of the queue while RING_LOG was 2, a queue
+whose last burst went to index 6 writes its next one at index 7.
 
 TARGET and INTERVAL can be written at any time. A new value is used from a
 cycle during the APB access, at the latest 8 cycles after its handshake, and
