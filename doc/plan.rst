@@ -452,6 +452,18 @@ covered because each station is clocked at its own slices' arrival, within
 station registers were placed about 300 um from their pins, so the top must
 place station registers near the slice pins they serve.
 
+The rebudget from flat timing of the routed assembly (T18 on S13) keeps
+these budgets. At SS and FF in both modes, every budgeted pin of the eight
+copies keeps at least 103.3 ps of setup and 47.3 ps of hold against them, so
+no side of any edge needs time from the other.
+``constraints/tqm_slice_budget.csv`` records the budgets before and after,
+with each port's worst flat slack in every copy, mode and corner. It is written by
+``scripts/budget_record.tcl`` (``make budget-record``) from the flat timing
+sessions' port tables. The rows of ``clk``, ``scan_en`` and ``test_mode``
+carry no budget, and their slack columns are what the timer gives the pin
+itself (``clk`` reads -5,877 ps in shift at SS, where the session's worst
+path has +5,103.6 ps), which was not read further.
+
 Power
 -----
 

@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T17 (on S13, the slice of the present RTL)](runs/top_t17_routed.png)
+![Routed top, run T18 (on S13, the slice of the present RTL)](runs/top_t18_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -34,44 +34,36 @@ figures in `runs/signoff.csv`). Setup is +5.4 ps at SS and hold +0.66 ps at
 FF, no pin is over a limit, the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker (see `runs/runs.rst`, S13).
 
-The top (`parma_tqm`) is laid out on S13 (run T17) and is not signed off.
-`make top-gds THREADS=12` (commit 2a7c654) took T17 from its global route
-through detailed routing, the ECO, both patch rounds and the last swaps, and
-the last stage ran again with the clock gate step of commit df0ac7d, which
-took the north band's head gate from -25.2 to +7.7 ps of setup at SS (see
-`runs/runs.rst`, T17). Its sign-off ran as `signoff run
-signoff/parma_tqm.toml -j 8 --only` on every layout, LVS and timing check
-but DRC (commit df0ac7d, out `build/signoff/parma_tqm_t17`, no `--record`):
-placement, crossings, LVS, grid, parasitics, corners, macros, power, sdc,
-constrained, exceptions and IR (0.64% on VDD) pass; clocks passes on every
-item, and fails only on its pending row, which named T15's clock pin miss
-and is now removed; slack fails on hold at FF (-6.3 ps, six enqueue port
-input endpoints into `u_enq_port`) and electrical on one slew pin (578.6 ps
-on `slew_patch51866/A`, a buffer of the second patch round at the far end of
-a 155 um wire). Setup passes at SS, TT and FF. The run was stopped during
-its routing check after 1 h 25 min, to free memory for flat timing, so
-routing, levels and goals were not judged. A whole run with `--record`,
-started first at df0ac7d, was stopped by the kernel for memory while a flat
-timing session ran beside it, after size, design, equiv, structure, rtl,
-bench and coverage had passed in it; DRC, mutants and gatesim have not run
-on T17, and `runs/signoff.csv` holds no T17 figure. The top's mutant draw
-ran in CI on the present RTL (28 of 30).
+The top (`parma_tqm`) is laid out on S13 (run T18) and all of its sign-off
+checks pass, but no whole sign-off run has ended in SIGNOFF PASS yet. T18 is
+T17 with a third patch round (commit 0609c3c, `make top-gds THREADS=12`),
+which reads the extraction before the SDC, as sign-off does, so that the
+input budgets count from the same reference register. It put 33 delay cells
+at hold endpoints and 4 slew buffers, and its route ended with no violation
+(see `runs/runs.rst`, T18). `signoff run signoff/parma_tqm.toml -j 8
+--record` at 0609c3c (out `build/signoff/parma_tqm_t18`) ended `SIGNOFF FAIL
+parma_tqm` with 27 checks passed. Slack and electrical failed only on their
+pending rows, which named T17's hold and slew misses and under which nothing
+failed any more. Those rows are removed, and the whole run has not been
+repeated without them. Setup is +13.7 ps at SS and hold +3.6 ps at FF, the
+worst slew is 309.8 ps against 320 ps, DRC (672 of 3,360 windows), routing,
+LVS and clocks pass, and the static drop is 0.64% (figures in
+`runs/signoff.csv`).
 
-The five `rst_n` gate paths to the AXI valids and readies read 1,073.2 to
-1,135.5 ps at SS in T17's sign-off (840.1 to 902.7 ps at TT), against the
-bound of two periods less the 680 ps output budget (1,820 ps), which holds
-the interface's third `clk` edge after `rst_n` falls (see `runs/runs.rst`,
-T17); the flat timing's func SS session reads the same five figures. Flat
-timing of T17 with S13 ran in func mode (`make check-flat-timing`, stopped
-after func SS for lack of time, and `scripts/flat_timing.sh timing
-build/flat FF func`): func SS passes (setup +4.5 ps inside slice 0, hold
-+13.6 ps, every slice pin at +103.6 ps of setup and +110.3 ps of hold or
-more); func FF misses hold by 15.8 ps on `enq_desc[5]` into
-`u_enq_port.send_desc[5]`, an enqueue port input like sign-off's six, with
-every slice pin positive (+47.2 ps of hold at least). The clock insertion check on T17 reads 877.6 ps of insertion
-against 590 ps and 186.7 ps of skew against 100 ps (late less early, less
-common-path pessimism), both misses. The shift sessions and the budget
-record have not run on T17 (`signoff/pending`).
+The five `rst_n` gate paths to the AXI valids and readies read 1,074.3 to
+1,136.6 ps at SS in T18's sign-off (841.1 to 903.7 ps at TT), against the
+bound of two periods less the 680 ps output budget (1,820 ps), which holds the
+interface's third `clk` edge after `rst_n` falls. Flat timing of T18 with S13
+(`make check-flat-timing THREADS=12`, all four sessions) passes at SS in both
+modes and misses hold at FF by 7.3 ps (func) and 5.4 ps (shift) on the enqueue
+input `enq_qid[2]`, whose budget counts, flat, from a slice register nearest
+the mean over both levels, with every budgeted slice pin positive (+103.3 ps
+of setup and +47.3 ps of hold at least). The rebudget from those sessions
+keeps the slice budgets, and `constraints/tqm_slice_budget.csv` records them
+with every port's flat slack (see the plan, Slice port budgets). The clock
+insertion check, which has not run on T18, read 877.6 ps of insertion against
+590 ps and 186.7 ps of skew against 100 ps on T17 (late less early, less
+common-path pessimism), both misses (`signoff/pending`).
 
 `make signoff` has not run in one go from a clean checkout; the levels are
 built one make target at a time for memory.
@@ -83,25 +75,25 @@ built one make target at a time for memory.
 | enqueues per 1,000 cycles, one slice | (1,000) | random 1,000; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 718 to 768 (open, `one_slice_rate`) | bench `single_slice`, CI at 557e66f; probe in `runs/runs.rst`, the ring index and head bank mend |
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
-| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f |
+| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T18 sign-off at 0609c3c |
 | mutants caught, slice draw | 85% / 70% | 93% / 95%, survivors 0, 2 and 92 | S13 sign-off at 557e66f |
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI at 557e66f; S13 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.4 ps at SS) | S13 sign-off |
 | slice hold, routed | 0 | met (+0.66 ps at FF) | S13 sign-off |
-| top setup and hold, routed | 0 | T17: setup met at SS, TT and FF in both modes (+21.8 ps at SS); hold -6.3 ps at FF in both modes, 6 endpoints (enqueue port inputs into `u_enq_port`), open | T17 sign-off (`--only`) at df0ac7d |
-| top routing and DRC | 0 | T17: LVS passes, routing not judged (its check was stopped with the run; both detailed routes ended with no violation); DRC not run on T17. T15 (slice before 660a0e7): DRC no judged marker on 672 of 3,360 windows | T17 sign-off (`--only`) at df0ac7d; T15 sign-off at 0018fbb |
-| top clock pins, slew | 60 ps at TT | T17: clocks check passes; the patch gave 9 register clock pins a buffer of their own, among them leaf-net pins (T15's miss) | T17 sign-off (`--only`) at df0ac7d |
+| top setup and hold, routed | 0 | T18: met at SS, TT and FF in both modes, setup +13.7 ps at SS, hold +3.6 ps at FF | T18 sign-off at 0609c3c |
+| top routing and DRC | 0 | T18: routing and LVS pass, DRC no judged marker on 672 of 3,360 windows | T18 sign-off at 0609c3c |
+| top clock pins, slew | 60 ps at TT | T18: clocks check passes | T18 sign-off at 0609c3c |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
-| top outline | about 1:2 | 392.7 x 836.5 um (1:2.13) | T7 |
+| top outline | about 1:2 | 394.4 x 836.5 um (1:2.12) | T18 |
 | slice logic cells | 72,000 at most | 71,678 | S13 sign-off |
-| SLVT share | 28% | slice 21.5%, top 21.0% (12,659 of 60,156 cells) | S13 (`make check-slvt-slice`), T17 (`make check-slvt-top` at 05bcdf4) |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479, T15; not run on T17), shift passes | S13, T15 (`make check-scan-shift-slice`, `check-scan-shift-top`) |
+| SLVT share | 28% | slice 21.5%, top 21.0% (12,659 of 60,193 cells) | S13 (`make check-slvt-slice`), T18 (`make check-slvt-top` at 0609c3c) |
+| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes | S13, T18 (`make check-scan-shift-slice`, `check-scan-shift-top` at 0609c3c) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | T17 with S13: insertion 877.6 ps, skew 186.7 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | clock insertion check on T17 at 8358a9b |
-| flat setup and hold | 0 | T17 with S13: func SS setup +4.5 ps, hold +13.6 ps (passes), every slice pin positive; func FF setup +179.8 ps, hold -15.8 ps (`enq_desc[5]` into `u_enq_port.send_desc[5]`, an enqueue port input), every slice pin positive (hold +47.2 ps at least); shift SS and FF not run | flat timing check, T17 sessions at 05bcdf4 |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T17) | S13 sign-off; T17 sign-off (`--only`) at df0ac7d |
+| clock insertion and skew through both levels | 590 ps, 100 ps | T17 with S13 (not run on T18): insertion 877.6 ps, skew 186.7 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | clock insertion check on T17 at 8358a9b |
+| flat setup and hold | 0 | T18 with S13: func SS setup +4.5 ps, hold +19.2 ps; shift SS +5,103.6 / +17.9 ps; func FF setup +171.5 ps, hold -7.3 ps, shift FF hold -5.4 ps (`enq_qid[2]` into `u_enq_port.send_qid[2]`, open); every budgeted slice pin positive (+103.3 ps setup, +47.3 ps hold at least) | `make check-flat-timing` at 0609c3c |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T18) | S13 sign-off; T18 sign-off at 0609c3c |
 | slice power, workload | | 68.3 mW | S13 sign-off |
-| top power, workload, TT | | T17: the power check passes, its total not read (the stopped run wrote no report); T15 (slice before 660a0e7): 554.6 mW | T17 sign-off (`--only`) at df0ac7d; T15 sign-off |
+| top power, workload, TT | | 555.0 mW (each slice counted at the 68.3 mW of its own run) | T18 sign-off at 0609c3c |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -123,7 +115,7 @@ and, for `make model`, rumur (Debian package `rumur`).
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
 | `make slice-eco`, `make top-eco` | the timing ECO on the routed database: parasitics extracted from the wires, setup repaired by threshold-voltage swaps that keep every wire |
-| `make top-patch`, `top-route`, `top-patch2`, `top-route2`, `top-final` | the top's patch after its ECO: first round (new and resized cells, global route of their nets), its detailed route with fill and the supply-via replacement (`6_6_route`), the second round on that route's extraction, its route with the vias replaced again (`6_8_route`), and the last swaps without new wires (`6_final`): clock gates that miss setup, and their clock drivers, to other threshold voltages, slow drivers for cells of the same outline, then threshold voltages on paths under a setup or hold aim, and the clock gates once more. Each route among kept wires first frees pins that a kept wire ends on at a routing grid line, and runs in at most three sessions should the router still stop on a pin without access point |
+| `make top-patch`, `top-route`, `top-patch2`, `top-route2`, `top-patch3`, `top-route3`, `top-final` | the top's patch after its ECO: first round (new and resized cells, global route of their nets), its detailed route with fill and the supply-via replacement (`6_6_route`), the second round on that route's extraction, its route with the vias replaced again (`6_8_route`), the third round (delay cells and slew buffers, on the second route's extraction read before the SDC) and its route (`6_10_route`), and the last swaps without new wires (`6_final`): clock gates that miss setup, and their clock drivers, to other threshold voltages, slow drivers for cells of the same outline, then threshold voltages on paths under a setup or hold aim, and the clock gates once more. Each route among kept wires first frees pins that a kept wire ends on at a routing grid line, and runs in at most three sessions should the router still stop on a pin without access point |
 | `make slice-views` | the slice's abstract, timing views at SS, TT and FF (one session each, every pin with the kit's 320 ps slew limit), netlist and SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each level, then the project's own checks (`SIGNOFF_CHECKS` in `flow/checks.mk`) |
 | `make check-four-state`, `check-scan-shift-slice`, `check-scan-shift-top`, `check-slvt-slice`, `check-slvt-top`, `check-flat-timing`, `check-clock-insertion` | the project's own checks on the final databases; the flat timing's func sessions also write the routed delay of the five `rst_n` gate paths (`build/flat/func_CORNER_reset_axi.csv`) |
