@@ -240,6 +240,9 @@ module tqm_tb;
   longint    window_start = -1;
   longint    window_end = -1;
   longint    window_enq = 0;
+  longint    window_enq_cycles [$];
+  longint    last_window_start = -1;
+  longint    last_window_end = -1;
   longint    window_delivered = 0;
   longint    window_r_beats = 0;
   longint    window_backlog_enq = 0;
@@ -530,6 +533,7 @@ module tqm_tb;
         enq_accepts++;
         if (in_window()) begin
           window_enq++;
+          window_enq_cycles.push_back(cycle);
           if (is_backlog[enq_qid]) begin
             window_backlog_enq++;
           end
@@ -979,6 +983,7 @@ module tqm_tb;
     window_start = cycle + 1;
     window_end = cycle + 1 + length;
     window_enq = 0;
+    window_enq_cycles.delete();
     window_delivered = 0;
     window_r_beats = 0;
     window_backlog_enq = 0;
@@ -988,10 +993,34 @@ module tqm_tb;
     end
   endfunction
 
+  // the fewest enqueues that any span of length cycles inside the last window took
+  function automatic longint worst_span(longint length);
+    longint worst;
+    int     first;
+    int     last;
+    worst = length;
+    first = 0;
+    last = 0;
+    for (longint at = last_window_start; at + length <= last_window_end; at++) begin
+      while (first < window_enq_cycles.size() && window_enq_cycles[first] < at) begin
+        first++;
+      end
+      while (last < window_enq_cycles.size() && window_enq_cycles[last] < at + length) begin
+        last++;
+      end
+      if (last - first < worst) begin
+        worst = last - first;
+      end
+    end
+    return worst;
+  endfunction
+
   // the counts are read two cycles after the window, once the monitor has seen its last edge
   task automatic run_window(longint length);
     start_window(length);
     wait_cycles(int'(length) + 2);
+    last_window_start = window_start;
+    last_window_end = window_end;
     window_start = -1;
   endtask
 
@@ -1096,6 +1125,7 @@ module tqm_tb;
       "single_slice": run_single_slice();
       "codel_short":  run_codel_short();
       "refill_short": run_refill_short();
+      "single_slice_heads": run_single_slice_heads();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1892,16 +1892,66 @@
   // cycles after the first dequeue.
   localparam int TURN_SHORT = 300;
 
-  task automatic turns_in_one_slice(int slice, int ahead, int settle, int window_length);
+  typedef enum {HEADS_AT_ZERO, HEADS_ODD_AHEAD, HEADS_RANDOM} heads_t;
+
+  // Moves every head of the slice before a run of turns: each odd queue's one place ahead
+  // of the even ones', or each queue's by 0 to 7 places at random, by as many enqueues and
+  // then as many dequeues. Every queue is empty afterwards.
+  task automatic move_heads(int slice, heads_t heads);
+    int steps [SLICE_QUEUES];
+    int most;
+    most = 0;
+    for (int q = 0; q < SLICE_QUEUES; q++) begin
+      steps[q] = (heads == HEADS_ODD_AHEAD) ? (q % 2) : (heads == HEADS_RANDOM) ? $urandom_range(7) : 0;
+      if (steps[q] > most) begin
+        most = steps[q];
+      end
+    end
+    for (int k = 0; k < most; k++) begin
+      for (int q = 0; q < SLICE_QUEUES; q++) begin
+        if (steps[q] > k) begin
+          offer_enqueues((slice << LQID_W) | q, 1, 1);
+        end
+      end
+    end
+    wait_enqueues_taken(1000);
+    wait_cycles(100);
+    for (int k = 0; k < most; k++) begin
+      for (int q = 0; q < SLICE_QUEUES; q++) begin
+        if (steps[q] > k) begin
+          deq_list.push_back((slice << LQID_W) | q);
+        end
+      end
+    end
+    wait_until_answered(1000);
+    for (int q = 0; q < SLICE_QUEUES; q++) begin
+      if (sb.expected[(slice << LQID_W) | q].size() != 0) begin
+        report_error($sformatf("move_heads: queue %0d not empty after its head moved", (slice << LQID_W) | q));
+      end
+    end
+  endtask
+
+  task automatic turns_in_one_slice(int slice, int ahead, int settle, int window_length,
+                                    heads_t heads = HEADS_AT_ZERO, int fill = BURST_ENTRIES);
     string name;
     int    turns;
-    name = (ahead == 0) ? "single_slice_turns" : $sformatf("single_slice_turns_%0d_ahead", ahead);
+    name = (heads == HEADS_ODD_AHEAD) ? "single_slice_turns_odd_heads"
+         : (heads == HEADS_RANDOM) ? "single_slice_turns_random_heads" : "single_slice_turns";
+    if (fill != BURST_ENTRIES) begin
+      name = $sformatf("%s_fill_%0d", name, fill);
+    end
+    if (ahead != 0) begin
+      name = $sformatf("%s_%0d_ahead", name, ahead);
+    end
+    if (heads != HEADS_AT_ZERO) begin
+      move_heads(slice, heads);
+    end
 
-    // four entries a queue
-    for (int k = 0; k < BURST_ENTRIES * SLICE_QUEUES; k++) begin
+    // fill entries a queue, four unless named
+    for (int k = 0; k < fill * SLICE_QUEUES; k++) begin
       offer_enqueues((slice << LQID_W) | (k % SLICE_QUEUES), 1, 1);
     end
-    wait_enqueues_taken(400);
+    wait_enqueues_taken(SLICE_QUEUES * fill + 400);
     wait_cycles(200);
 
     // both sequences, longer than the window so that neither runs dry in it
@@ -1967,6 +2017,11 @@
         run_window(window_length);
         print_figure("single_slice_enq_per_kcycle", 1000.0 * window_enq / window_length);
         print_figure("single_slice_deq_per_kcycle", 1000.0 * window_delivered / window_length);
+        print_figure("single_slice_worst_kcycle_enq", real'(worst_span(1000)));
+        if (worst_span(1000) < 1000) begin
+          report_error($sformatf("single_slice: %0d enqueues in the worst 1,000 cycles, expected one a cycle",
+                                 worst_span(1000)));
+        end
       end else begin
         wait_cycles(500);
       end
@@ -2298,5 +2353,55 @@
     // The slice's sign-off does not run spill, so the spill run's last two cases run here too.
     deep_ring_limit();
     claim_meets_dequeue();
+    check_counters(1);
+  endtask
+
+  // Queues in turn from other head states and fills (the plan, Head and tail banks): for
+  // each fill of one to seven entries a queue, once with each odd queue's head one place
+  // ahead of the even ones' and once with every head moved 0 to 7 places at random. Each
+  // case starts from a reset, so that every head stands at place 0 before it is moved.
+  // This run is not in the sign-off's list of bench runs: on the present design it fails,
+  // and it stands as the measurement of the open one-slice rate item.
+  task automatic run_single_slice_heads();
+    heads_t heads;
+    watchdog_cycles = 80000;
+    for (int h = 0; h < 2; h++) begin
+      heads = (h == 0) ? HEADS_ODD_AHEAD : HEADS_RANDOM;
+      for (int fill = 1; fill <= 7; fill++) begin
+        start_up();
+        apb_write(REG_CTRL, 1);
+        wait_cycles(16);
+        host.read_latency = 20;
+        host.read_jitter = 0;
+        host.write_latency = 10;
+        host.write_jitter = 0;
+        turns_in_one_slice(2, 0, TURN_SHORT, 1000, heads, fill);
+      end
+    end
+
+    // random enqueues and dequeues over the 64 queues of one slice
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    host.read_latency = 30;
+    host.read_jitter = 30;
+    host.write_latency = 40;
+    host.write_jitter = 50;
+    set_backlog('{});
+    enq_slice = 5;
+    deq_slice = 5;
+    enq_mode = ENQ_RANDOM;
+    wait_cycles(400);
+    deq_mode = DEQ_PICK;
+    wait_cycles(500);
+    run_window(4000);
+    print_figure("single_slice_random_worst_kcycle_enq", real'(worst_span(1000)));
+    if (worst_span(1000) < 1000) begin
+      report_error($sformatf("single_slice_random: %0d enqueues in the worst 1,000 cycles, expected one a cycle",
+                             worst_span(1000)));
+    end
+    drain(6000);
+    enq_slice = -1;
+    deq_slice = -1;
     check_counters(1);
   endtask
