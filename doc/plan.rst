@@ -144,6 +144,23 @@ enqueue port would fall to about half rate. With the queue bit in the bank,
 queues 0, 1, 2 and so on read banks 0, 1, 0 and so on, so each write drains
 in the next cycle. Back-to-back dequeues of one queue still alternate banks.
 
+A fixed map serves only the head states it suits. In a turn of the queues,
+each write drains within a cycle or two when every queue's write place and
+read place lie in different banks. With this map that holds from any head
+places when each queue holds an odd number of entries. With an even number, a
+queue's read and write share a bank, and the turn keeps full rate only while
+the reads alternate banks from queue to queue, that is while every head
+stands at a place of the same parity. With the odd queues' heads one place
+ahead, every read and write of a turn uses one bank, and the port falls to
+about two thirds of its rate (bench run ``single_slice_heads``). No fixed map
+serves every state. A map that puts every two places two apart in different
+banks puts every two places four apart in the same one, and for any map some
+head places and fills put all of a turn's accesses in one bank. A bank chosen
+at each write would need a bank bit for each pair of head places (256 a
+slice) and a lookup of it in the dequeue's bank select and in the drain,
+while the slice has 322 cells left under its limit. The one-slice rate from
+such states therefore stays open.
+
 When the write buffer is full, an enqueue that would cut through goes to the
 tail window instead and is moved later, with a stalled tail moved ahead of
 the others. The tail window keeps the place bit alone as its bank. Enqueue

@@ -21,10 +21,19 @@ since for two failing bench cases (see the plan's RTL freeze section and
 ring write and read indices to the ring size on every read, so that a queue's
 first burst after a RING_LOG decrease lands in its own ring, and makes the
 head bank place bit 0 XOR queue bit 0, so that enqueues and dequeues taking
-one slice's queues in turn run at one a cycle. The design review of that
-change left one finding open: from a start in which the odd queues' heads are
-one place ahead of the even ones, the same traffic runs at 718 to 768
-enqueues per 1,000 cycles (`signoff/pending`, `one_slice_rate`).
+one slice's queues in turn run at one a cycle from a start in which every
+head stands at place 0. The design review of that change left one finding
+open, which the bench run `single_slice_heads` (`make bench-heads`, outside
+the sign-off's list of bench runs because it fails) measures: with each odd
+queue's head one place ahead of the even ones', the same traffic runs at 636
+to 660 enqueues per 1,000 cycles at fills of two, four and six entries a
+queue, and random traffic over one slice's queues at 988 in its worst 1,000
+cycles. No fixed bank map serves every fill and head state. A bank chosen at
+each write needs a bank bit for each pair of head places (256 flip-flops a
+slice), their write enables and a 256-way select in the dequeue's bank path,
+more than the 322 cells left under the slice's limit. So the RTL is
+unchanged and the item is open (`signoff/pending`,
+`one_slice_rate`; `runs/runs.rst`, one-slice rate from other head states).
 
 The slice (`tqm_slice`) of 660a0e7 is signed off. Run S13 (`make slice-gds
 slice-views THREADS=12` at 660a0e7, with the flow of S12) laid it out from
@@ -34,21 +43,25 @@ figures in `runs/signoff.csv`). Setup is +5.4 ps at SS and hold +0.66 ps at
 FF, no pin is over a limit, the static drop is 0.40% against 0.5%, and
 routing and DRC have no marker (see `runs/runs.rst`, S13).
 
-The top (`parma_tqm`) is laid out on S13 (run T18) and all of its sign-off
-checks pass, but no whole sign-off run has ended in SIGNOFF PASS yet. T18 is
-T17 with a third patch round (commit 0609c3c, `make top-gds THREADS=12`),
-which reads the extraction before the SDC, as sign-off does, so that the
-input budgets count from the same reference register. It put 33 delay cells
-at hold endpoints and 4 slew buffers, and its route ended with no violation
-(see `runs/runs.rst`, T18). `signoff run signoff/parma_tqm.toml -j 8
---record` at 0609c3c (out `build/signoff/parma_tqm_t18`) ended `SIGNOFF FAIL
-parma_tqm` with 27 checks passed. Slack and electrical failed only on their
-pending rows, which named T17's hold and slew misses and under which nothing
-failed any more. Those rows are removed, and the whole run has not been
-repeated without them. Setup is +13.7 ps at SS and hold +3.6 ps at FF, the
-worst slew is 309.8 ps against 320 ps, DRC (672 of 3,360 windows), routing,
-LVS and clocks pass, and the static drop is 0.64% (figures in
-`runs/signoff.csv`).
+The top (`parma_tqm`) is laid out on S13 (run T18), and every one of its
+sign-off checks has passed on T18, but no single run has yet ended in
+`SIGNOFF PASS`. T18 is T17 with a third patch round (commit 0609c3c, `make
+top-gds THREADS=12`), which reads the extraction before the SDC, as sign-off
+does, so that the input budgets count from the same reference register. It
+put 33 delay cells at hold endpoints and 4 slew buffers, and its route ended
+with no violation (see `runs/runs.rst`, T18). The first sign-off run at
+0609c3c (out `build/signoff/parma_tqm_t18`) passed 27 checks and failed slack
+and electrical only on pending rows under which nothing failed any more,
+and those rows were removed. The repeat, `signoff run signoff/parma_tqm.toml
+-j 8 --record` at bfd6f44 (out `build/signoff/parma_tqm_t18c`, 3 h), passed
+26 checks, slack, electrical, DRC (672 of 3,360 windows), routing, LVS and
+clocks among them. Mutants, power and IR failed there because a kill of
+compiler processes, meant for a bench build beside the run, also stopped
+their compiles. `--only mutants,power,ir` at the same commit (out
+`build/signoff/parma_tqm_t18d`) passed all three. Setup is +13.7 ps at SS
+and hold +3.6 ps at FF, the worst slew is 309.8 ps against 320 ps, and the
+static drop is 0.64% (the first run's figures in `runs/signoff.csv`, equal
+in the repeat).
 
 The five `rst_n` gate paths to the AXI valids and readies read 1,074.3 to
 1,136.6 ps at SS in T18's sign-off (841.1 to 903.7 ps at TT), against the
@@ -61,9 +74,11 @@ the mean over both levels, with every budgeted slice pin positive (+103.3 ps
 of setup and +47.3 ps of hold at least). The rebudget from those sessions
 keeps the slice budgets, and `constraints/tqm_slice_budget.csv` records them
 with every port's flat slack (see the plan, Slice port budgets). The clock
-insertion check, which has not run on T18, read 877.6 ps of insertion against
-590 ps and 186.7 ps of skew against 100 ps on T17 (late less early, less
-common-path pessimism), both misses (`signoff/pending`).
+insertion check on T18 (`make check-clock-insertion` at 542f420) reads
+877.7 ps of insertion against 590 ps and 187.9 ps of skew against 100 ps
+(late less early, less common-path pessimism), both misses, because the
+trunk alone reaches the slice clock pins at 556 to 578 ps where the plan
+budgets 357 ps (`signoff/pending`).
 
 `make signoff` has not run in one go from a clean checkout; the levels are
 built one make target at a time for memory.
@@ -72,28 +87,28 @@ built one make target at a time for memory.
 |---|---|---|---|
 | enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
 | dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
-| enqueues per 1,000 cycles, one slice | (1,000) | random 1,000; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 718 to 768 (open, `one_slice_rate`) | bench `single_slice`, CI at 557e66f; probe in `runs/runs.rst`, the ring index and head bank mend |
+| enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 636 to 660 at even fills, from random heads 970 to 1,000, random over 64 queues 988 (open, `one_slice_rate`) | bench `single_slice`, CI at 542f420; bench `single_slice_heads` (`make bench-heads` at 542f420) |
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
-| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T18 sign-off at 0609c3c |
+| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T18 sign-off at 0609c3c and bfd6f44 (`--only mutants,power,ir`) |
 | mutants caught, slice draw | 85% / 70% | 93% / 95%, survivors 0, 2 and 92 | S13 sign-off at 557e66f |
 | line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI at 557e66f; S13 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.4 ps at SS) | S13 sign-off |
 | slice hold, routed | 0 | met (+0.66 ps at FF) | S13 sign-off |
-| top setup and hold, routed | 0 | T18: met at SS, TT and FF in both modes, setup +13.7 ps at SS, hold +3.6 ps at FF | T18 sign-off at 0609c3c |
-| top routing and DRC | 0 | T18: routing and LVS pass, DRC no judged marker on 672 of 3,360 windows | T18 sign-off at 0609c3c |
-| top clock pins, slew | 60 ps at TT | T18: clocks check passes | T18 sign-off at 0609c3c |
+| top setup and hold, routed | 0 | T18: met at SS, TT and FF in both modes, setup +13.7 ps at SS, hold +3.6 ps at FF | T18 sign-off at 0609c3c, repeated at bfd6f44 |
+| top routing and DRC | 0 | T18: routing and LVS pass, DRC no judged marker on 672 of 3,360 windows | T18 sign-off at 0609c3c, repeated at bfd6f44 |
+| top clock pins, slew | 60 ps at TT | T18: clocks check passes | T18 sign-off at 0609c3c, repeated at bfd6f44 |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
 | top outline | about 1:2 | 394.4 x 836.5 um (1:2.12) | T18 |
 | slice logic cells | 72,000 at most | 71,678 | S13 sign-off |
 | SLVT share | 28% | slice 21.5%, top 21.0% (12,659 of 60,193 cells) | S13 (`make check-slvt-slice`), T18 (`make check-slvt-top` at 0609c3c) |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes | S13, T18 (`make check-scan-shift-slice`, `check-scan-shift-top` at 0609c3c) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
-| clock insertion and skew through both levels | 590 ps, 100 ps | T17 with S13 (not run on T18): insertion 877.6 ps, skew 186.7 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | clock insertion check on T17 at 8358a9b |
+| clock insertion and skew through both levels | 590 ps, 100 ps | T18 with S13: insertion 877.7 ps, skew 187.9 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | `make check-clock-insertion` at 542f420 |
 | flat setup and hold | 0 | T18 with S13: func SS setup +4.5 ps, hold +19.2 ps; shift SS +5,103.6 / +17.9 ps; func FF setup +171.5 ps, hold -7.3 ps, shift FF hold -5.4 ps (`enq_qid[2]` into `u_enq_port.send_qid[2]`, open); every budgeted slice pin positive (+103.3 ps setup, +47.3 ps hold at least) | `make check-flat-timing` at 0609c3c |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T18) | S13 sign-off; T18 sign-off at 0609c3c |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T18) | S13 sign-off; T18 sign-off at 0609c3c and bfd6f44 |
 | slice power, workload | | 68.3 mW | S13 sign-off |
-| top power, workload, TT | | 555.0 mW (each slice counted at the 68.3 mW of its own run) | T18 sign-off at 0609c3c |
+| top power, workload, TT | | 555.0 mW (each slice counted at the 68.3 mW of its own run) | T18 sign-off at 0609c3c and bfd6f44 |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -110,7 +125,8 @@ and, for `make model`, rumur (Debian package `rumur`).
 |---|---|
 | `.ci/run` | the test command: `make ci` after checking the tools |
 | `make ci` | bench, mutants and coverage through `signoff`, the slice flow through global placement with its floorplan check, `signoff --early` on both levels, then `make script-tests` (the own cases of the clock skew check, the `rst_n` path report and the budget record in `tests/cases`) |
-| `make bench`, `make coverage` | the testbench's twelve runs, and coverage, through `signoff` |
+| `make bench`, `make coverage` | the testbench's twelve sign-off runs, and coverage, through `signoff` |
+| `make bench-heads` | the bench run `single_slice_heads`, built with Verilator outside `signoff` (queues of one slice in turn from moved heads at fills of one to seven, and random traffic over one slice); it fails on the present design and measures the open one-slice rate item |
 | `make model` | the two Murphi models and the reference model's checks (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
@@ -123,8 +139,10 @@ and, for `make model`, rumur (Debian package `rumur`).
 
 A build needs about 28 GB of memory for the slice's detailed routing and 41 to 43 GB
 for the top's (runs S9, T7 and T13), and a flat timing session with CRPR over 27
-GB, so nothing large may run beside them. A sign-off run takes 11 to 17 GB,
-and CI peaks near 40 GB. On T17 a flat session beside a top sign-off run ran
+GB, so nothing large may run beside them. A top sign-off run peaks near 42
+GB in its first quarter hour, when two Yosys jobs of 15 to 17 GB run side by
+side, and CI peaks near 40 GB. A Verilator build beside a top sign-off run
+ran the machine out of memory, and the kernel stopped the run. On T17 a flat session beside a top sign-off run ran
 the machine out of memory twice: once the kernel stopped the sign-off run,
 once the flat session. Detailed
 routing repeats exactly only at the same thread count; the runs in `runs/`
