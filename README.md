@@ -87,7 +87,7 @@ built one make target at a time for memory.
 |---|---|---|---|
 | enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
 | dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
-| enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 636 to 660 at even fills, from random heads 970 to 1,000, random over 64 queues 988 (open, `one_slice_rate`) | bench `single_slice`, CI at 542f420; bench `single_slice_heads` (`make bench-heads` at 542f420) |
+| enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 636 to 660 at even fills, from random heads 970 to 1,000, random over 64 queues 988 (open, `one_slice_rate`) | bench `single_slice`, CI at 058efa3; bench `single_slice_heads` (`make bench-heads` at 542f420) |
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
 | mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T18 sign-off at 0609c3c and bfd6f44 (`--only mutants,power,ir`) |
