@@ -196,26 +196,61 @@ dict for {name loads} $drivers {
 puts "top_patch_last: $slew_buffers buffers for slew"
 
 # hold
-# Each endpoint under the margin at FF takes the smallest delay cell just
+# Each endpoint under its margin at FF takes the smallest delay cell just
 # ahead of it that brings it over the margin while setup keeps 40 ps at SS.
+#
+# An endpoint that a core_clk input port reaches gets a wider margin,
+# because flat timing reads these paths worse than this stage and sign-off,
+# which read the slices as timing views. On T18 at FF, the hold path from
+# enq_qid[2] into the enqueue port's send_qid[2] read +5.4 ps here and
+# -7.3 ps flat. Flat, the input budget counted from a slice register whose
+# early arrival is 7.1 ps later than this stage's reference register, but
+# the capture clock came 19.7 ps later, all of it on clock_pad_23, the
+# first buffer after clock_tap_16 (51.2 ps flat, 32.3 ps here): that tap
+# also drives two slices' clock pins, whose load the views give as the pin
+# alone, where flat timing sees the clock wiring inside the slice. The
+# margin is raised by 13 ps, which covers the 12.6 ps measured there; the
+# clock tree is not changed by this stage, so the gap stands.
 set hold_margin 5.0
+set input_margin [expr {$hold_margin + 13.0}]
 set setup_keep 40.0
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_fixes 0
-set ends {}
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin \
-                -group_path_count 500 -endpoint_path_count 1] {
-  lappend ends [get_property $path endpoint]
+proc from_core_input {path} {
+  set clock [get_property $path startpoint_clock]
+  return [expr {[get_property [get_property $path startpoint] is_port]
+    && $clock ne "" && [get_name $clock] eq "core_clk"}]
 }
-foreach end $ends {
+set margins [dict create]
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $input_margin \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  set margin [expr {[from_core_input $path] ? $input_margin : $hold_margin}]
   set name [get_full_name $end]
+  if {![dict exists $margins $name] || $margin > [lindex [dict get $margins $name] 1]} {
+    dict set margins $name [list $end $margin]
+  }
+}
+# An endpoint that a core_clk input reaches on a path other than its worst
+# one is found by the inputs' own paths.
+set input_ends 0
+foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $input_margin \
+                -from [all_inputs] -group_path_count 2000 -endpoint_path_count 1] {
+  if {![from_core_input $path]} continue
+  set end [get_property $path endpoint]
+  dict set margins [get_full_name $end] [list $end $input_margin]
+  incr input_ends
+}
+puts "top_patch_last: [dict size $margins] endpoints under their hold margin at FF, $input_ends reached from core_clk inputs"
+dict for {name entry} $margins {
+  lassign $entry end hold_margin_here
   if {[get_property $end is_port]} {
     puts "top_patch_last: hold at output $name left"
     continue
   }
   set hold [get_property $end slack_min]
   set setup [get_property $end slack_max]
-  if {$hold >= $hold_margin} continue
+  if {$hold >= $hold_margin_here} continue
   lassign [pin_xy $end] x y
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $end \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
@@ -232,7 +267,7 @@ foreach end $ends {
     $cell_inst swapMaster [$db findMaster $master_name]
     if {[get_property $end slack_max] < $setup_keep} break
     set kept $master_name
-    if {[get_property $end slack_min] >= $hold_margin} break
+    if {[get_property $end slack_min] >= $hold_margin_here} break
   }
   if {$kept eq ""} {
     # no delay cell keeps setup, so the cell goes again

@@ -5,6 +5,69 @@
 set final_setup_aim 12.0
 set final_hold_aim 3.0
 
+# Registers clocked through a net that also drives a slice's clock pin
+# The slices' timing views give their clock pin the load of the pin alone,
+# while flat timing sees the clock wiring inside the slice on the same net.
+# On T19 at FF, flat timing read such a register's capture clock up to
+# 19.7 ps later than this stage does (behind clock_tap_16, through
+# clock_pad_23: 51.2 ps flat, 32.3 ps here), and missed hold by 2.0 ps at
+# u_north_band.axi_araddr[43] (behind clock_tap_22) where this stage had
+# left +3 ps or more. Hold at these registers aims 13 ps higher here, which
+# covers the 12.6 ps between the flat and this stage's hold slack measured
+# on enq_qid[2] into the enqueue port's send_qid[2] on T18.
+set slice_clock_gap 13.0
+proc slice_clock_registers {} {
+  global block
+  set queue {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$iterm getIoType] eq "INPUT"} {
+        lappend queue $net
+      }
+    }
+  }
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach load [$net getITerms] {
+      if {[$load getIoType] ne "INPUT"} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE"} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      # buffers, inverters and clock gates pass the clock on
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+          lappend queue [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+set slice_clocked [slice_clock_registers]
+if {![dict size $slice_clocked]} {
+  error "top_swap: no register is clocked through a slice clock net"
+}
+puts "top_swap: [dict size $slice_clocked] registers clocked through a net that drives a slice clock pin"
+# the hold aim of an endpoint
+proc hold_aim {endpoint} {
+  global final_hold_aim slice_clock_gap slice_clocked
+  set iterm [sta::sta_to_db_pin $endpoint]
+  if {$iterm ne "NULL" && $iterm ne "" && [dict exists $slice_clocked [[$iterm getInst] getName]]} {
+    return [expr {$final_hold_aim + $slice_clock_gap}]
+  }
+  return $final_hold_aim
+}
+
 proc vt_other {master step} {
   global db vt_order
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt]} {
@@ -24,7 +87,7 @@ proc vt_other {master step} {
 proc failing_paths {kind aim} {
   set failing {}
   foreach path [find_timing_paths -path_delay $kind -slack_max $aim \
-                  -group_path_count 2000 -endpoint_path_count 1] {
+                  -group_path_count 5000 -endpoint_path_count 1] {
     set pins {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

@@ -6,7 +6,8 @@
 # read setup at least +4.1 ps and the same hold. So setup aims higher here
 # than at the earlier ECO. Every change is a threshold voltage of the same
 # layout (covers in top_swap.tcl), so every wire stays as routed. The aims
-# (12 ps of setup, 3 ps of hold), vt_other and failing_paths are set in
+# (12 ps of setup, 3 ps of hold and 16 ps at registers clocked through a
+# slice clock net), vt_other and failing_paths are set in
 # top_swap_gates.tcl, which runs before the slew swaps.
 
 # Logic, delay cells and flip-flops off the clock tree; not latches, clock
@@ -29,7 +30,8 @@ proc timing_step {kind} {
     set step 1
     set property slack_max
   } else {
-    set aim $final_hold_aim
+    global slice_clock_gap
+    set aim [expr {$final_hold_aim + $slice_clock_gap}]
     set step -1
     set property slack_min
   }
@@ -37,9 +39,12 @@ proc timing_step {kind} {
   for {set round 1} {$round <= 3} {incr round} {
     set failing [failing_paths $kind $aim]
     set round_swaps 0
+    set under 0
     foreach {endpoint pins} $failing {
       set slack [get_property $endpoint $property]
-      if {$slack >= $aim} continue
+      set end_aim [expr {$kind eq "max" ? $aim : [hold_aim $endpoint]}]
+      if {$slack >= $end_aim} continue
+      incr under
       # For hold the cells nearest the endpoint come first; for setup the
       # endpoint's own flip-flop comes last (a faster one needs less setup).
       if {$kind eq "min"} {
@@ -79,10 +84,10 @@ proc timing_step {kind} {
         if {!$keep} continue
         set slack $new_slack
         incr round_swaps
-        if {$slack >= $aim} break
+        if {$slack >= $end_aim} break
       }
     }
-    puts "top_swap: $kind round $round, [expr {[llength $failing] / 2}] endpoints under $aim ps, $round_swaps swaps"
+    puts "top_swap: $kind round $round, $under endpoints under their aim, $round_swaps swaps"
     incr total $round_swaps
     if {!$round_swaps} break
   }

@@ -482,6 +482,11 @@ proc flat::run_timing {} {
   }
   report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
   report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+  # every endpoint within 10 ps of a miss, so that a mend sees all of them
+  puts "Endpoints under 10 ps of setup slack"
+  report_checks -path_delay max -format end -group_path_count 100 -endpoint_path_count 1 -slack_max 10 -digits 1
+  puts "Endpoints under 10 ps of hold slack"
+  report_checks -path_delay min -format end -group_path_count 100 -endpoint_path_count 1 -slack_max 10 -digits 1
 
   set csv $out/${mode}_${corner}_ports.csv
   set ports [port_slacks $csv]
