@@ -325,6 +325,17 @@ behind the station root's pad buffer (T6). The slice latency in that target is
 the routed slice's mean register latency at SS, midway between the derates:
 256 ps for S9 (240 ps for S8).
 
+A slice's timing view gives its clock pin the load of the pin alone, while
+the slice's own clock wiring behind that pin hangs on the station's tap net.
+Flat timing sees that wiring, so every top register clocked through a net
+that drives a slice clock pin is clocked later flat than the flow and
+sign-off see it: 19.7 ps at FF at the enqueue port's ``send_qid[2]`` on T18,
+behind ``clock_tap_16`` (see ``runs/runs.rst``, T19). The top's last patch
+round and last swaps therefore aim hold 13 ps higher at the endpoints of the
+``core_clk`` inputs and at the registers behind such nets, and flat timing
+judges the result. A view whose clock pin carried the load of the slice's
+clock net would close the gap at its source; the views do not do that yet.
+
 Every constant input, at both levels, gets a tie cell of its own, placed
 beside it; a single tie cell for all of them drove 641 inputs of the top (T6)
 and 123 of the slice (S9).

@@ -17,24 +17,25 @@ parma_tqm,bench_single_slice_turns_32_ahead_empty_answers,0
 parma_tqm,bench_single_slice_turns_32_ahead_enq_per_kcycle,1000
 parma_tqm,bench_single_slice_turns_empty_answers,0
 parma_tqm,bench_single_slice_turns_enq_per_kcycle,1000
+parma_tqm,bench_single_slice_worst_kcycle_enq,1000
 parma_tqm,bench_throttled_port_enq_per_kcycle,320.6
 parma_tqm,bench_throttled_slice_enq_per_kcycle,160.3
 parma_tqm,bench_window_end_ns,5754.4
 parma_tqm,bench_window_start_ns,2001.9
-parma_tqm,cell_area_um2,7794.35
+parma_tqm,cell_area_um2,7797.33
 parma_tqm,core_area_um2,327259
 parma_tqm,die_area_um2,329913
 parma_tqm,excepted_endpoints,376
 parma_tqm,exceptions,13
-parma_tqm,hold_slack_ns,0.003588
+parma_tqm,hold_slack_ns,0.005264
 parma_tqm,max_delays_ns,33.75
 parma_tqm,period_ns,1.25
-parma_tqm,power_mw,554.992
+parma_tqm,power_mw,554.942
 parma_tqm,refill_margin_per_kcycle,0
-parma_tqm,setup_slack_ns,0.013702
+parma_tqm,setup_slack_ns,0.01558
 parma_tqm,synth_cells,34937
 parma_tqm,timed_endpoints,50306
-parma_tqm,wire_length_um,1.9464e+06
+parma_tqm,wire_length_um,1.94638e+06
 tqm_slice,bench_codel_short_marks,192
 tqm_slice,bench_deq_per_kcycle,1000
 tqm_slice,bench_enq_per_kcycle,1000
