@@ -69,7 +69,8 @@ SLICE_SYNTH = mkdir -p $(SLICE_DIR)/logs && \
 # each array is listed with its element width.
 SLICE_ARRAYS := u_state.head_valid:8 u_state.head_error:8 u_state.head_read_ptr:4 \
   u_state.head_alloc_ptr:4 u_state.tail_write_ptr:4 u_state.tail_claim_ptr:4 \
-  u_state.tail_free_ptr:4 u_state.committed:13 u_state.in_flight:6 u_state.being_read:2
+  u_state.tail_free_ptr:4 u_state.committed:13 u_state.in_flight:6 u_state.being_read:2 \
+  u_state.pair_bank:4
 
 $(SLICE_DIR)/1_synth.v: FORCE
 	+@$(call stage,$@,$(SLICE_RTL) $(FLOW_DIR)/tqm_slice.mk $(SLICE_SDC) $(TQM_ROOT)/scripts/rename_registers.py,$(DONT_USE) $(SLICE_ARRAYS),$(SLICE_SYNTH))

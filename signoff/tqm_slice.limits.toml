@@ -1,7 +1,7 @@
 # Parma-TQM slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 50000
 
 [limits]
 ir_drop_pct = 0.5

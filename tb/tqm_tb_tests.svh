@@ -2051,6 +2051,10 @@
     turns_in_one_slice(4, 17, TURN_SHORT, TURN_SHORT);
     turns_in_one_slice(7, 32, TURN_SHORT, TURN_SHORT);
     check_counters(1);
+
+    // the same from moved heads and at every fill; the bench has no room for
+    // a thirteenth run
+    run_single_slice_heads();
   endtask
 
   // Short runs for the slice's sign-off. Each slice s works on its queues 8s to 8s + 7, so
@@ -2360,8 +2364,7 @@
   // each fill of one to seven entries a queue, once with each odd queue's head one place
   // ahead of the even ones' and once with every head moved 0 to 7 places at random. Each
   // case starts from a reset, so that every head stands at place 0 before it is moved.
-  // This run is not in the sign-off's list of bench runs: on the present design it fails,
-  // and it stands as the measurement of the open one-slice rate item.
+  // The run single_slice ends with these cases.
   task automatic run_single_slice_heads();
     heads_t heads;
     watchdog_cycles = 80000;

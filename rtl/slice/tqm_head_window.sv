@@ -2,8 +2,10 @@
 // A dequeue read always owns its bank, and buffered entries drain into the
 // bank that the dequeue leaves free, one entry a bank and cycle. A dequeue of
 // a slot that is still buffered takes the entry from the buffer in S0, and the
-// entry is dropped instead of written. A slot's bank is its bit 0 XOR the
-// queue's bit 0, so dequeues of consecutive queues at one place alternate.
+// entry is dropped instead of written. Slots 2k and 2k + 1 of a queue share a
+// row in both banks, and a pair bit in the queue state says which slot holds
+// bank 0. A cut-through entry whose partner slot is not allocated is free: it
+// drains into whichever bank the dequeue leaves free and sets the pair bit.
 module tqm_head_window
   import tqm_pkg::*;
 (
@@ -15,6 +17,7 @@ module tqm_head_window
   input  logic [LQID_W-1:0]      deq_qid,
   input  logic [2:0]             deq_slot,
   input  logic                   deq_hit,
+  input  logic                   deq_bank,
   output logic [ENTRY_W-1:0]     s1_entry,
 
   // write buffer inputs
@@ -22,12 +25,21 @@ module tqm_head_window
   input  logic [LQID_W-1:0]      cut_qid,
   input  logic [2:0]             cut_slot,
   input  logic [ENTRY_W-1:0]     cut_entry,
+  input  logic                   cut_fixed,
+  input  logic                   cut_bank,
   input  logic                   move_commit,
   input  logic                   move_land_valid,
   input  logic [LQID_W-1:0]      move_land_qid,
   input  logic [2:0]             move_land_slot,
   input  logic [ENTRY_W-1:0]     move_land_entry,
+  input  logic                   move_land_bank,
   output logic [3:0]             write_buffer_space,
+
+  // pair bit of a free entry's drain
+  output logic                   pair_write_valid,
+  output logic [LQID_W-1:0]      pair_write_qid,
+  output logic [1:0]             pair_write_index,
+  output logic                   pair_write_bank,
 
   // refill beats
   input  logic                   r_valid,
@@ -36,6 +48,7 @@ module tqm_head_window
   input  logic                   return_valid,
   input  logic [LQID_W-1:0]      return_qid,
   input  logic [2:0]             return_slot,
+  input  logic [3:0]             return_pairs,
   output logic                   r_credit
 );
 
@@ -46,13 +59,17 @@ module tqm_head_window
   logic [LQID_W-1:0]  wb_qid   [WB];
   logic [2:0]         wb_slot  [WB];
   logic [ENTRY_W-1:0] wb_data  [WB];
+  logic [WB-1:0]      wb_fixed;
+  logic [WB-1:0]      wb_bank;
   logic [1:0]         wb_reserved;
 
   // refill buffer
   logic [3:0]            rb_valid [2];
   logic [LQID_W-1:0]     rb_qid   [2];
   logic [2:0]            rb_first [2];
+  logic [3:0]            rb_pairs [2];
   logic [AXI_DATA_W-1:0] rb_data  [2];
+  logic [3:0]            rb_bank  [2];
 
   // S0 hits
   logic [WB-1:0] wb_hit;
@@ -104,10 +121,6 @@ module tqm_head_window
     s1_captured <= capture_data;
   end
 
-  logic deq_bank;
-
-  assign deq_bank = deq_slot[0] ^ deq_qid[0];
-
   always_ff @(posedge clk) begin
     s1_from_buffer <= buffer_hit;
     s1_bank        <= deq_bank;
@@ -121,27 +134,44 @@ module tqm_head_window
   assign deq_on_bank[0] = deq_hit && !deq_bank;
   assign deq_on_bank[1] = deq_hit && deq_bank;
 
-  // drain candidates, lowest index first in each buffer
-  logic [1:0]         wb_candidate_valid;
-  logic [2:0]         wb_candidate      [2];
+  // Drain candidates, lowest index first. A fixed entry has one bank. The
+  // free candidate goes to a bank that the dequeue leaves free and that has
+  // no fixed entry waiting, so fixed entries, which cannot choose, go first.
+  logic [1:0]         fixed_valid;
+  logic [2:0]         fixed_candidate [2];
+  logic               free_valid;
+  logic [2:0]         free_candidate;
   logic [1:0]         rb_candidate_valid;
   logic               rb_candidate_beat [2];
   logic [1:0]         rb_candidate_entry [2];
   logic [1:0]         refill_priority;
   logic [1:0]         take_rb;
+  logic [1:0]         free_open;
+  logic [1:0]         free_to;
+  logic               free_toggle;
   logic [1:0]         drain_wb;
   logic [1:0]         drain_rb;
-  logic [7:0]         drain_row  [2];
-  logic [ENTRY_W-1:0] drain_data [2];
+  logic [2:0]         drain_entry [2];
+  logic [7:0]         drain_row   [2];
+  logic [ENTRY_W-1:0] drain_data  [2];
 
   always_comb begin
+    free_valid     = 1'b0;
+    free_candidate = '0;
+    for (int i = WB - 1; i >= 0; i--) begin
+      if (wb_valid[i] && !wb_fixed[i]) begin
+        free_valid     = 1'b1;
+        free_candidate = 3'(i);
+      end
+    end
+
     for (int b = 0; b < 2; b++) begin
-      wb_candidate_valid[b] = 1'b0;
-      wb_candidate[b]       = '0;
+      fixed_valid[b]     = 1'b0;
+      fixed_candidate[b] = '0;
       for (int i = WB - 1; i >= 0; i--) begin
-        if (wb_valid[i] && ((wb_slot[i][0] ^ wb_qid[i][0]) == 1'(b))) begin
-          wb_candidate_valid[b] = 1'b1;
-          wb_candidate[b]       = 3'(i);
+        if (wb_valid[i] && wb_fixed[i] && (wb_bank[i] == 1'(b))) begin
+          fixed_valid[b]     = 1'b1;
+          fixed_candidate[b] = 3'(i);
         end
       end
       rb_candidate_valid[b] = 1'b0;
@@ -149,7 +179,7 @@ module tqm_head_window
       rb_candidate_entry[b] = '0;
       for (int j = 1; j >= 0; j--) begin
         for (int k = 3; k >= 0; k--) begin
-          if (rb_valid[j][k] && ((rb_first[j][0] ^ rb_qid[j][0] ^ 1'(k)) == 1'(b))) begin
+          if (rb_valid[j][k] && (rb_bank[j][k] == 1'(b))) begin
             rb_candidate_valid[b] = 1'b1;
             rb_candidate_beat[b]  = 1'(j);
             rb_candidate_entry[b] = 2'(k);
@@ -158,32 +188,53 @@ module tqm_head_window
       end
 
       // alternate between the buffers when both have an entry for the bank
-      take_rb[b]  = rb_candidate_valid[b] && (refill_priority[b] || !wb_candidate_valid[b]);
-      drain_rb[b] = !deq_on_bank[b] && take_rb[b];
-      drain_wb[b] = !deq_on_bank[b] && wb_candidate_valid[b] && !take_rb[b];
+      take_rb[b]     = rb_candidate_valid[b] && (refill_priority[b] || !(fixed_valid[b] || free_valid));
+      free_open[b]   = free_valid && !fixed_valid[b] && !take_rb[b];
+      drain_entry[b] = fixed_valid[b] ? fixed_candidate[b] : free_candidate;
 
       if (take_rb[b]) begin
         drain_row[b]  = {rb_qid[rb_candidate_beat[b]],
                          2'(3'(rb_first[rb_candidate_beat[b]] + 3'(rb_candidate_entry[b])) >> 1)};
         drain_data[b] = rb_data[rb_candidate_beat[b]][ENTRY_W*rb_candidate_entry[b] +: ENTRY_W];
       end else begin
-        drain_row[b]  = {wb_qid[wb_candidate[b]], wb_slot[wb_candidate[b]][2:1]};
-        drain_data[b] = wb_data[wb_candidate[b]];
+        drain_row[b]  = {wb_qid[drain_entry[b]], wb_slot[drain_entry[b]][2:1]};
+        drain_data[b] = wb_data[drain_entry[b]];
       end
+    end
+
+    // With no dequeue, a toggle picks the bank when both are open, so that
+    // idle-time writes alternate and later turns read both banks.
+    for (int b = 0; b < 2; b++) begin
+      if (deq_hit) begin
+        free_to[b] = free_open[b] && (deq_bank != 1'(b));
+      end else begin
+        free_to[b] = free_open[b] && (!free_open[1 - b] || (free_toggle == 1'(b)));
+      end
+      drain_rb[b] = !deq_on_bank[b] && take_rb[b];
+      drain_wb[b] = (!deq_on_bank[b] && fixed_valid[b] && !take_rb[b]) || free_to[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_priority <= '0;
+      free_toggle     <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (rb_candidate_valid[b] && wb_candidate_valid[b] && !deq_on_bank[b]) begin
+        if (rb_candidate_valid[b] && (fixed_valid[b] || free_valid) && !deq_on_bank[b]) begin
           refill_priority[b] <= !refill_priority[b];
         end
       end
+      if (!deq_hit && (free_to != '0)) begin
+        free_toggle <= !free_toggle;
+      end
     end
   end
+
+  assign pair_write_valid = free_to != '0;
+  assign pair_write_qid   = wb_qid[free_candidate];
+  assign pair_write_index = wb_slot[free_candidate][2:1];
+  assign pair_write_bank  = free_to[1] ^ wb_slot[free_candidate][0];
 
   // banks
   logic [ENTRY_W-1:0] bank_read_data [2];
@@ -262,11 +313,49 @@ module tqm_head_window
     end else begin
       for (int i = 0; i < WB; i++) begin
         logic leaves;
-        leaves = wb_hit[i] || (drain_wb[0] && (wb_candidate[0] == 3'(i)))
-                           || (drain_wb[1] && (wb_candidate[1] == 3'(i)));
+        leaves = wb_hit[i] || (drain_wb[0] && (drain_entry[0] == 3'(i)))
+                           || (drain_wb[1] && (drain_entry[1] == 3'(i)));
         wb_valid[i] <= (wb_valid[i] && !leaves) || cut_insert[i] || land_insert[i];
       end
       wb_reserved <= wb_reserved + 2'(move_commit) - 2'(move_land_valid);
+    end
+  end
+
+  // Bank of an entry. A fixed entry takes the bank that the pair bit gives,
+  // read in the queue state, or the new bit when a free drain of its partner
+  // writes it in the same cycle. When an entry drains, a buffered partner is
+  // fixed to the other bank, which keeps the pair on two banks whichever of
+  // them drains first.
+  logic cut_pair_written;
+  logic land_pair_written;
+  logic cut_fixed_bank;
+  logic land_fixed_bank;
+
+  assign cut_pair_written  = pair_write_valid && (pair_write_qid == cut_qid)
+                             && (pair_write_index == cut_slot[2:1]);
+  assign land_pair_written = pair_write_valid && (pair_write_qid == move_land_qid)
+                             && (pair_write_index == move_land_slot[2:1]);
+  assign cut_fixed_bank    = cut_pair_written ? (pair_write_bank ^ cut_slot[0]) : cut_bank;
+  assign land_fixed_bank   = land_pair_written ? (pair_write_bank ^ move_land_slot[0]) : move_land_bank;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WB; i++) begin
+      logic [1:0] partner_drains;
+      for (int b = 0; b < 2; b++) begin
+        partner_drains[b] = drain_wb[b] && (drain_entry[b] != 3'(i))
+                            && (wb_qid[drain_entry[b]] == wb_qid[i])
+                            && (wb_slot[drain_entry[b]][2:1] == wb_slot[i][2:1]);
+      end
+      if (cut_insert[i]) begin
+        wb_fixed[i] <= cut_fixed;
+        wb_bank[i]  <= cut_fixed_bank;
+      end else if (land_insert[i]) begin
+        wb_fixed[i] <= 1'b1;
+        wb_bank[i]  <= land_fixed_bank;
+      end else if (partner_drains != '0) begin
+        wb_fixed[i] <= 1'b1;
+        wb_bank[i]  <= !partner_drains[1];
+      end
     end
   end
 
@@ -353,6 +442,18 @@ module tqm_head_window
       if (return_valid && (marked_beat == 1'(j))) begin
         rb_qid[j]   <= return_qid;
         rb_first[j] <= return_slot;
+        rb_pairs[j] <= return_pairs;
+      end
+    end
+  end
+
+  // refill entries always follow the pair bits
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [2:0] slot;
+        slot          = 3'(rb_first[j] + 3'(k));
+        rb_bank[j][k] = rb_pairs[j][slot[2:1]] ^ slot[0];
       end
     end
   end
@@ -371,6 +472,38 @@ module tqm_head_window
   initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
     if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // Shadow of the banks' contents: a read finds its slot's bank, and a write
+  // never lands on its partner's bank. An entry that drains in the cycle of
+  // its own buffer hit is written but no longer stored.
+  logic shadow_stored [SLICE_QUEUES][8];
+  logic shadow_bank   [SLICE_QUEUES][8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < SLICE_QUEUES; q++) begin
+        for (int s = 0; s < 8; s++) begin
+          shadow_stored[q][s] <= 1'b0;
+        end
+      end
+    end else begin
+      if (deq_hit && !buffer_hit) begin
+        assert (!reset_seen || (shadow_stored[deq_qid][deq_slot] && (shadow_bank[deq_qid][deq_slot] == deq_bank)));
+        shadow_stored[deq_qid][deq_slot] <= 1'b0;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (drain_wb[b] || drain_rb[b]) begin
+          logic [LQID_W-1:0] q;
+          logic [2:0]        s;
+          q = drain_row[b][7:2];
+          s = drain_rb[b] ? 3'(rb_first[rb_candidate_beat[b]] + 3'(rb_candidate_entry[b])) : wb_slot[drain_entry[b]];
+          assert (!reset_seen || !(shadow_stored[q][s ^ 3'd1] && (shadow_bank[q][s ^ 3'd1] == 1'(b))));
+          shadow_stored[q][s] <= !(deq_hit && buffer_hit && (deq_qid == q) && (deq_slot == s));
+          shadow_bank[q][s]   <= 1'(b);
+        end
+      end
+    end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(r_valid && land_target && second_beat_busy));

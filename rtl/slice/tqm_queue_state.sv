@@ -5,7 +5,9 @@
 // refill and move nominate a queue by round robin from eligibility two cycles
 // old and re-check the live state when they commit. Every queue updates its own
 // pointers and counters from one-hot event selects, so no shared adder sits
-// between an event's state read and the 64 write-backs.
+// between an event's state read and the 64 write-backs. The pair bits of the
+// head window live here too, since every lookup of them is by an event's
+// queue.
 module tqm_queue_state
   import tqm_pkg::*;
 (
@@ -19,6 +21,7 @@ module tqm_queue_state
   input  logic [SLICE_QUEUES-1:0]  deq_one_hot,
   output logic                     deq_hit,
   output logic [2:0]               deq_slot,
+  output logic                     deq_bank,
   output logic                     deq_error,
   output logic                     deq_fault,
   output logic                     deq_all_empty,
@@ -32,6 +35,8 @@ module tqm_queue_state
   output logic                     enq_drop,
   output logic [2:0]               enq_head_slot,
   output logic [2:0]               enq_tail_slot,
+  output logic                     cut_fixed,
+  output logic                     cut_bank,
 
   // spill claim, tail reads done, write responses
   input  logic                     claim_ready,
@@ -55,6 +60,7 @@ module tqm_queue_state
   input  logic [2:0]               return_slot,
   input  logic                     return_sequence,
   input  logic                     return_error,
+  output logic [3:0]               return_pairs,
 
   // moves
   input  logic                     move_ready,
@@ -67,6 +73,13 @@ module tqm_queue_state
   input  logic                     move_land_valid,
   input  logic [LQID_W-1:0]        move_land_qid,
   input  logic [2:0]               move_land_slot,
+  output logic                     move_land_bank,
+
+  // head window pair bits
+  input  logic                     pair_write_valid,
+  input  logic [LQID_W-1:0]        pair_write_qid,
+  input  logic [1:0]               pair_write_index,
+  input  logic                     pair_write_bank,
 
   output logic                     idle
 );
@@ -90,6 +103,7 @@ module tqm_queue_state
   logic [Q-1:0]            ring_full;
   logic [Q-1:0]            ring_full_now;
   logic [Q-1:0]            fault;
+  logic [3:0]              pair_bank        [Q];
 
   // per-queue summaries
   logic [Q-1:0] head_full;
@@ -110,6 +124,7 @@ module tqm_queue_state
   logic [Q-1:0] refill_eligible;
   logic [Q-1:0] move_eligible;
   logic [Q-1:0] enq_select;
+  logic [Q-1:0] read_bank;
 
   assign enq_select = {{(Q - 1){1'b0}}, 1'b1} << enq_qid;
 
@@ -142,6 +157,7 @@ module tqm_queue_state
                            && (!ring_empty[q] || head_full[q]) && !ring_full_now[q];
       refill_eligible[q] = committed_any[q] && !reading_two[q] && head_four_free[q];
       move_eligible[q]   = ring_empty[q] && unclaimed_any[q] && !head_full[q];
+      read_bank[q]       = pair_bank[q][head_read_ptr[q][2:1]] ^ head_read_ptr[q][0];
     end
   end
 
@@ -175,6 +191,7 @@ module tqm_queue_state
     logic                    ring_empty;
     logic                    committed_any;
     logic                    all_empty;
+    logic [3:0]              pair_bank;
   } queue_view_t;
 
   function automatic queue_view_t select_view(input queue_view_t views [Q], input logic [Q-1:0] one_hot);
@@ -218,6 +235,7 @@ module tqm_queue_state
       views[q].ring_empty       = ring_empty[q];
       views[q].committed_any    = committed_any[q];
       views[q].all_empty        = all_empty[q];
+      views[q].pair_bank        = pair_bank[q];
     end
   end
 
@@ -277,6 +295,7 @@ module tqm_queue_state
   queue_view_t reserve_view;
   queue_view_t move_view;
   queue_view_t return_view;
+  queue_view_t land_view;
 
   assign deq_view     = select_view(views, deq_one_hot);
   assign enq_view     = select_view(views, enq_select);
@@ -284,6 +303,7 @@ module tqm_queue_state
   assign reserve_view = select_view(views, refill_nominee_one_hot);
   assign move_view    = select_view(views, move_one_hot);
   assign return_view  = select_view(views, return_one_hot);
+  assign land_view    = select_view(views, decode(move_land_qid));
 
   // dequeue S0; each queue looks at its own read slot
   logic [Q-1:0] own_hit;
@@ -300,6 +320,7 @@ module tqm_queue_state
   assign deq_select    = deq_valid ? (deq_one_hot & own_hit) : '0;
   assign deq_hit       = deq_select != '0;
   assign deq_slot      = deq_view.head_read_ptr[2:0];
+  assign deq_bank      = (deq_one_hot & read_bank) != '0;
   assign deq_error     = (deq_one_hot & own_error) != '0;
   assign deq_fault     = deq_view.fault;
   assign deq_all_empty = deq_view.all_empty;
@@ -331,6 +352,16 @@ module tqm_queue_state
   assign enq_ring_full  = enq_view.ring_full || (full_set && (full_qid == enq_qid));
   assign enq_head_slot  = enq_view.head_alloc_ptr[2:0];
   assign enq_tail_slot  = enq_view.tail_write_ptr[2:0];
+
+  // A cut-through slot whose partner slot is allocated follows the pair bit.
+  // An odd slot's partner is allocated unless the queue is empty, an even
+  // slot's only when the cut fills the queue, or finds it full while the same
+  // cycle's dequeue frees the head.
+  logic [3:0] enq_used;
+
+  assign enq_used  = enq_view.head_alloc_ptr - enq_view.head_read_ptr;
+  assign cut_fixed = enq_head_slot[0] ? (enq_used != 4'd0) : ((enq_used == 4'd7) || enq_used[3]);
+  assign cut_bank  = enq_view.pair_bank[enq_head_slot[2:1]] ^ enq_head_slot[0];
   assign enq_cut        = enq_pending && enq_view.tail_empty && enq_view.ring_empty
                           && (!enq_view.head_full || dequeue_frees(enq_qid)) && (write_buffer_space != '0);
   assign enq_tail       = enq_pending && !enq_cut && (!enq_view.tail_full || enq_tail_freed);
@@ -375,6 +406,17 @@ module tqm_queue_state
   assign move_valid     = (enq_stalled || move_nominee_valid) && move_ready && move_space
                           && move_view.ring_empty && move_view.unclaimed_any
                           && (!move_view.head_full || dequeue_frees(move_qid));
+
+  // moved and refill entries follow the pair bits
+  assign move_land_bank = land_view.pair_bank[move_land_slot[2:1]] ^ move_land_slot[0];
+  assign return_pairs   = return_view.pair_bank;
+
+  // pair bits, written when a free entry leaves the write buffer
+  always_ff @(posedge clk) begin
+    if (pair_write_valid) begin
+      pair_bank[pair_write_qid][pair_write_index] <= pair_write_bank;
+    end
+  end
 
   // four head slots of a returning burst, wrapping at 8
   logic [15:0] return_span;

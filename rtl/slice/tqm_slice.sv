@@ -194,6 +194,7 @@ module tqm_slice
   // queue state
   logic              deq_hit;
   logic [2:0]        deq_slot;
+  logic              deq_bank;
   logic              deq_error;
   logic              deq_fault;
   logic              deq_all_empty;
@@ -228,6 +229,14 @@ module tqm_slice
   logic [LQID_W-1:0] move_land_qid;
   logic [2:0]        move_land_slot;
   logic [ENTRY_W-1:0] move_land_entry;
+  logic              move_land_bank;
+  logic              cut_fixed;
+  logic              cut_bank;
+  logic [3:0]        return_pairs;
+  logic              pair_write_valid;
+  logic [LQID_W-1:0] pair_write_qid;
+  logic [1:0]        pair_write_index;
+  logic              pair_write_bank;
   logic              rings_idle;
 
   tqm_queue_state u_state (
@@ -239,6 +248,7 @@ module tqm_slice
     .deq_one_hot        (deq_in_one_hot),
     .deq_hit            (deq_hit),
     .deq_slot           (deq_slot),
+    .deq_bank           (deq_bank),
     .deq_error          (deq_error),
     .deq_fault          (deq_fault),
     .deq_all_empty      (deq_all_empty),
@@ -250,6 +260,8 @@ module tqm_slice
     .enq_drop           (enq_drop),
     .enq_head_slot      (enq_head_slot),
     .enq_tail_slot      (enq_tail_slot),
+    .cut_fixed          (cut_fixed),
+    .cut_bank           (cut_bank),
     .claim_ready        (claim_ready),
     .claim_valid        (claim_valid),
     .claim_qid          (claim_qid),
@@ -269,6 +281,7 @@ module tqm_slice
     .return_slot        (return_slot),
     .return_sequence    (return_sequence),
     .return_error       (return_error),
+    .return_pairs       (return_pairs),
     .move_ready         (move_ready),
     .move_valid         (move_valid),
     .move_qid           (move_qid),
@@ -279,6 +292,11 @@ module tqm_slice
     .move_land_valid    (move_land_valid),
     .move_land_qid      (move_land_qid),
     .move_land_slot     (move_land_slot),
+    .move_land_bank     (move_land_bank),
+    .pair_write_valid   (pair_write_valid),
+    .pair_write_qid     (pair_write_qid),
+    .pair_write_index   (pair_write_index),
+    .pair_write_bank    (pair_write_bank),
     .idle               (rings_idle)
   );
 
@@ -292,23 +310,32 @@ module tqm_slice
     .deq_qid            (deq_in_qid),
     .deq_slot           (deq_slot),
     .deq_hit            (deq_hit),
+    .deq_bank           (deq_bank),
     .s1_entry           (s1_entry),
     .cut_valid          (enq_cut),
     .cut_qid            (enq_head_qid),
     .cut_slot           (enq_head_slot),
     .cut_entry          ({time_q, enq_head_desc}),
+    .cut_fixed          (cut_fixed),
+    .cut_bank           (cut_bank),
     .move_commit        (move_valid),
     .move_land_valid    (move_land_valid),
     .move_land_qid      (move_land_qid),
     .move_land_slot     (move_land_slot),
     .move_land_entry    (move_land_entry),
+    .move_land_bank     (move_land_bank),
     .write_buffer_space (write_buffer_space),
+    .pair_write_valid   (pair_write_valid),
+    .pair_write_qid     (pair_write_qid),
+    .pair_write_index   (pair_write_index),
+    .pair_write_bank    (pair_write_bank),
     .r_valid            (r_valid),
     .r_data             (r_data),
     .r_valid_q          (r_valid_q),
     .return_valid       (return_valid),
     .return_qid         (return_qid),
     .return_slot        (return_slot),
+    .return_pairs       (return_pairs),
     .r_credit           (r_credit)
   );
 
