@@ -114,14 +114,12 @@ the RTL with a bench probe outside the committed runs.
 == ============================== ======================================== ======== ============================================ ==============================
 #  finding                        failing case                             severity fix                                          covered by
 == ============================== ======================================== ======== ============================================ ==============================
-1  No bank map keeps one slice at Queues dequeued and enqueued in turn,    serious  None: at one enqueue and one dequeue a cycle  open (README and
-   full rate from every start     four entries each, odd queues' heads one          in one slice every bank cycle is used, so no  signoff/pending)
-                                  place ahead: every access of a round              static map covers every pointer state; the
-                                  uses one bank, 718 to 768 enqueues per            XOR map mends the state that equal traffic
-                                  1,000 cycles on the RTL; random head              leaves. A mend belongs in the tail path
-                                  pointers 951 to 997                               (moves that know the tail banks, or a spill
-                                                                                    of a stalled tail), which changes the queue
-                                                                                    rules and their models
+1  No bank map keeps one slice at Queues dequeued and enqueued in turn,    serious  A pair bit for each two head places, chosen  bench ``single_slice``;
+   full rate from every start     four entries each, odd queues' heads one          when a free cut-through entry drains (the     longer runs open, see the
+                                  place ahead: every access of a round              plan, Head and tail banks)                    pair-bit head bank review
+                                  uses one bank, 718 to 768 enqueues per
+                                  1,000 cycles on the RTL; random head
+                                  pointers 951 to 997
 2  Geometry procedure lets a      Queues drained, then enqueues until the  moderate The interface's procedure clears             interface, Register map
    spill start after idle         port closes; a tail spills after                  ``CTRL.enable`` before the drain
                                   ``STATUS.idle`` was read and lands under
@@ -141,3 +139,46 @@ Notes
 1. Count saturation needs 65,535 marks of one queue, which a short bench run
    cannot reach. The saturation rule is checked in the reference model's
    self-test only.
+
+Pair-bit head bank review
+-------------------------
+
+The pair bits that replaced the fixed head bank map were reviewed from the
+requirements, the plan and the interface alone. The reviewer worked the cases
+through a cycle model of the plan's rules for one slice, without spill or
+refill, and the failing cases of findings 1 and 2 were then run on the RTL as
+bench run ``single_slice_long``.
+
+== ============================== ======================================== ======== ============================================ ==============================
+#  finding                        failing case                             severity fix                                          covered by
+== ============================== ======================================== ======== ============================================ ==============================
+1  A write cycle that the buffer  Heads at place 0, three entries a        serious  None found: at one enqueue and one dequeue a  open (README and
+   cannot use is lost for good    queue, enqueues 32 queues ahead of the            cycle every bank cycle is used, so each lost  signoff/pending); bench
+                                  dequeues: at round ends a fixed write             cycle leaves the buffer one entry deeper,     ``single_slice_long``
+                                  meets a read of its own bank; the buffer          and only empty dequeues or buffer hits give
+                                  overflows after about 1,450 cycles in             one back; the plan states the limit
+                                  the model, 992.7 enqueues per 1,000
+                                  cycles over 20,000 cycles on the RTL
+2  At seven entries every write   Odd heads one place ahead, seven entries  serious  None: with eight live entries every place of  open; bench
+   is fixed                       a queue, enqueues two queues ahead: 48            a queue is taken, so no map leaves a choice,  ``single_slice_long``
+                                  of 64 writes of a round need bank 0               and the pair bits stay as the fill left them;
+                                  against 32 cycles that leave it free;             the plan states the limit
+                                  977.5 enqueues per 1,000 cycles and 31
+                                  empty answers on the RTL
+3  The one-slice runs are too     Findings 1 and 2 pass the 1,000-cycle    moderate ``single_slice_long`` turns for 20,000        ``make bench-rate``
+   short to see findings 1 and 2  windows of ``single_slice``, because the          cycles, with offsets and a fill of seven,
+                                  tail window takes the overflow for a              and counts empty answers
+                                  while
+4  A free entry can drain in the  A cut-through lands in an empty head;    moderate None needed: a buffer hit takes its entry   bench ``single_slice``
+   cycle of its own buffer hit    the dequeue at the earliest cycle holds           in S0, at the edge at which the drain writes  (the head window's shadow
+                                  a stale bank and the entry drains into            the macro, and the plan now says so           assertion)
+                                  the other one
+== ============================== ======================================== ======== ============================================ ==============================
+
+The reviewer found no overwrite of a partner and no read from the wrong bank
+in 600 random runs of 5,000 cycles and about 1,300 structured runs of 20,000
+cycles of the model, including cut-through, moves, buffer hits, wrap-around,
+a full head with a dequeue and a cut-through of the same queue in one cycle,
+and a drain in the cycle of its partner's insertion. Spill and refill, the
+drain order of the two buffers and the timing of the pair-bit lookup were not
+reviewed.

@@ -100,8 +100,9 @@ Memories
 ============== ========================== ================================== ===============================
 memory         macro                      use                                organisation
 ============== ========================== ================================== ===============================
-head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0 XOR queue bit 0,
-                                          and move writes                    row = {queue, place bits 2:1}
+head window    2 x ``fakeram_256x128``    dequeue reads; cut-through, refill bank = place bit 0 XOR the row's
+                                          and move writes                    pair bit, row = {queue, place bits
+                                                                             2:1}
 tail window    2 x ``fakeram_256x128``    enqueue writes; spill and move     bank = place bit 0, row = {queue,
                                           reads                              place bits 2:1}
 CoDel state A  ``fakeregfile_64x64``      first_above, count, last_count     one word a queue, written only by S2
@@ -127,39 +128,79 @@ the buffer compare out of the path to the macro's enable. Cut-through and
 move entries go through an eight-entry write buffer, and refill beats land in
 a separate two-beat refill buffer. Both drain into whichever bank the dequeue
 leaves free, at most one entry a bank and two a cycle. A dequeue whose entry
-is still in a buffer takes it from there. Because the refill buffer holds only
+is still in a buffer takes it from there in S0, so an entry that also drains
+in that cycle is written to the macro but delivered from the buffer. Because the refill buffer holds only
 two beats, the north band sends a slice a beat only against one of its two
 refill credits, and the slice returns a credit when the beat's four entries
 have left the buffer.
 
 At one enqueue and one dequeue a cycle in one slice, every bank cycle is used,
-so the write buffer drains only if the dequeues leave each bank free about
-every other cycle. The bank of a head place is therefore its bit 0 XOR the
-queue's bit 0. Consider 64 queues with four entries each in head places 0
-to 3, dequeued in turn while each gets one enqueue a round. Every dequeue of a
-round reads place 0 and every enqueue writes place 4 of the same queue. Had
-the bank been the place bit alone, all of them would use bank 0, the writes
-would pile up in the buffer until the dequeues reached place 1, and the
-enqueue port would fall to about half rate. With the queue bit in the bank,
-queues 0, 1, 2 and so on read banks 0, 1, 0 and so on, so each write drains
-in the next cycle. Back-to-back dequeues of one queue still alternate banks.
+so a write must be able to land in the bank that the same cycle's dequeue
+leaves free. No fixed map of head places to banks allows that from every head
+state. Take place bit 0 XOR queue bit 0, and 64 queues with four entries each,
+dequeued in turn while each gets one enqueue a round. With every head at place
+0 the reads alternate banks from queue to queue and each write drains in the
+next cycle. With the odd queues' heads one place ahead, every read and every
+write of a round uses bank 0, the write buffer fills within eight cycles, and
+the enqueue port falls to about two thirds of its rate.
 
-A fixed map serves only the head states it suits. In a turn of the queues,
-each write drains within a cycle or two when every queue's write place and
-read place lie in different banks. With this map that holds from any head
-places when each queue holds an odd number of entries. With an even number, a
-queue's read and write share a bank, and the turn keeps full rate only while
-the reads alternate banks from queue to queue, that is while every head
-stands at a place of the same parity. With the odd queues' heads one place
-ahead, every read and write of a turn uses one bank, and the port falls to
-about two thirds of its rate (bench run ``single_slice_heads``). No fixed map
-serves every state. A map that puts every two places two apart in different
-banks puts every two places four apart in the same one, and for any map some
-head places and fills put all of a turn's accesses in one bank. A bank chosen
-at each write would need a bank bit for each pair of head places (256 a
-slice) and a lookup of it in the dequeue's bank select and in the drain,
-while the slice has 322 cells left under its limit. The one-slice rate from
-such states therefore stays open.
+The bank of a head place is therefore chosen when its entry is written.
+Places 2k and 2k + 1 of a queue share row k of both macros, and a pair bit for
+each row says which of the two places is in bank 0. The 256 pair bits of a
+slice are kept in the queue state, where each queue's bits are looked up by
+the dequeue, the enqueue, the move landing and the refill return through the
+same one-hot selects as its pointers. A dequeue takes its bank from the pair
+bit. A cut-through entry whose partner place is not allocated is free: it
+drains into whichever bank the dequeue leaves free, and its drain writes the
+pair bit. Every other entry is fixed to the bank that the pair bit gives,
+because its partner holds or will hold the other one. When the enqueues find
+fewer than seven entries, about half the writes of a round over the queues
+are free, and they take the cycles that the fixed writes cannot use.
+
+A few rules keep both the pairs and the rate:
+
+* Fixed entries drain first, since they cannot choose, and at most one free
+  entry drains a cycle.
+* When no dequeue holds a bank, a toggle picks the bank for a free entry that
+  could take either. Writes made while the port is idle then alternate, and
+  so do the reads of the round that later dequeues them.
+* When an entry drains, a partner still in the write buffer is fixed to the
+  other bank. An entry that is fixed in the same cycle in which its free
+  partner drains takes the new pair bit.
+* Moved and refill entries always follow the pair bits, and a refill beat
+  takes its queue's four pair bits when it lands. A free entry's partner is
+  never a refill entry, because a cut-through needs an empty ring and the
+  first spill after it needs a full head.
+
+The bench run ``single_slice`` ends with the queues of one slice in turn from
+heads moved one place ahead on odd queues and at random, at every fill from
+one to seven entries, and with random traffic over one slice. Every case holds
+1,000 enqueues per 1,000 cycles, and no dequeue is answered empty while its
+queue holds an entry a round old.
+
+The pair bits do not give full rate from every state, for two reasons. At one
+enqueue and one dequeue a cycle every bank cycle is used, so a cycle in which
+every waiting entry is fixed to the bank that the dequeue holds is lost for
+good. The write buffer stays one entry deeper, and only an empty dequeue or a
+buffer hit gives the cycle back. After eight such cycles enqueues go to the
+tail window, and the moves that bring them back are fixed too. Second, once an
+enqueue finds seven entries in its queue, both places of every row are
+allocated, no write is free, and the pair bits stay as the fill left them,
+with the same weakness as a fixed map. The bench run ``single_slice_long``
+(``make bench-rate``, outside the sign-off's list of bench runs) shows both:
+
+================================================ ============ ============
+case                                             enqueues per empty
+                                                 1,000 cycles answers
+================================================ ============ ============
+heads at place 0, three entries, enqueues 32     992.7        199
+queues ahead, 20,000 cycles
+odd heads one place ahead, seven entries,        977.5        31
+enqueues two queues ahead, 2,000 cycles
+odd heads one place ahead, four entries, 20,000  1,000        0
+cycles
+random heads, three entries, 20,000 cycles       1,000        0
+================================================ ============ ============
 
 When the write buffer is full, an enqueue that would cut through goes to the
 tail window instead and is moved later, with a stalled tail moved ahead of

@@ -22,12 +22,12 @@ SIGNOFF_CHECKS = check-four-state check-scan-shift-slice check-scan-shift-top ch
 check-four-state:
 	$(call CHECK_LOG,scripts/four_state_reset.sh $(CHECKS_DIR)/four_state,four_state)
 
-# One-slice runs from other head states and fills, outside the sign-off's
-# bench list and outside SIGNOFF_CHECKS: they fail on the present design and
-# measure the open one-slice rate item.
-.PHONY: bench-heads
-bench-heads:
-	$(call CHECK_LOG,BENCH_JOBS=$(THREADS) scripts/bench_heads.sh $(CHECKS_DIR)/bench_heads,bench_heads)
+# Long one-slice runs, outside the sign-off's bench list and outside
+# SIGNOFF_CHECKS: they fail on the present design and measure the open
+# one-slice rate item.
+.PHONY: bench-rate
+bench-rate:
+	$(call CHECK_LOG,BENCH_JOBS=$(THREADS) scripts/bench_rate.sh $(CHECKS_DIR)/bench_rate,bench_rate)
 
 check-scan-shift-slice:
 	$(call CHECK_LOG,THREADS=$(THREADS) scripts/scan_shift.sh tqm_slice $(CHECK_SLICE_DB) $(CHECKS_DIR)/scan_tqm_slice,scan_tqm_slice)

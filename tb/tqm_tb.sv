@@ -1126,6 +1126,7 @@ module tqm_tb;
       "codel_short":  run_codel_short();
       "refill_short": run_refill_short();
       "single_slice_heads": run_single_slice_heads();
+      "single_slice_long":  run_single_slice_long();
       default: report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

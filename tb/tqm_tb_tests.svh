@@ -2360,6 +2360,36 @@
     check_counters(1);
   endtask
 
+  // Long turns from states that the design review of the pair bits worked through: heads at
+  // place 0 with three entries and the enqueues 32 queues ahead, odd heads one place ahead
+  // with seven entries and the enqueues two queues ahead, and two of single_slice's cases
+  // held for 20,000 cycles. This run is not in the sign-off's list of bench runs: it fails
+  // on the present design and measures the open one-slice rate item.
+  task automatic run_single_slice_long();
+    watchdog_cycles = 200000;
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    host.read_latency = 20;
+    host.read_jitter = 0;
+    host.write_latency = 10;
+    host.write_jitter = 0;
+    turns_in_one_slice(2, 32, TURN_SHORT, 20000, HEADS_AT_ZERO, 3);
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    turns_in_one_slice(2, 2, TURN_SHORT, 2000, HEADS_ODD_AHEAD, 7);
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    turns_in_one_slice(2, 0, TURN_SHORT, 20000, HEADS_ODD_AHEAD, 4);
+    start_up();
+    apb_write(REG_CTRL, 1);
+    wait_cycles(16);
+    turns_in_one_slice(2, 0, TURN_SHORT, 20000, HEADS_RANDOM, 3);
+    check_counters(1);
+  endtask
+
   // Queues in turn from other head states and fills (the plan, Head and tail banks): for
   // each fill of one to seven entries a queue, once with each odd queue's head one place
   // ahead of the even ones' and once with every head moved 0 to 7 places at random. Each

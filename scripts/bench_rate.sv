@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Model of the kit's clock gate for the bench build of scripts/bench_heads.sh:
+// Model of the kit's clock gate for the bench build of scripts/bench_rate.sh:
 // the enable latch is transparent while the clock is low.
 module ICGx1_ASAP7_75t_R (
   input  CLK,
