@@ -2397,7 +2397,7 @@
   // The run single_slice ends with these cases.
   task automatic run_single_slice_heads();
     heads_t heads;
-    watchdog_cycles = 80000;
+    watchdog_cycles = cycle + 120000;
     for (int h = 0; h < 2; h++) begin
       heads = (h == 0) ? HEADS_ODD_AHEAD : HEADS_RANDOM;
       for (int fill = 1; fill <= 7; fill++) begin
@@ -2412,7 +2412,10 @@
       end
     end
 
-    // random enqueues and dequeues over the 64 queues of one slice
+    // Random enqueues and dequeues over the 64 queues of one slice. Slice 5 gives the
+    // figure, then every other slice has a shorter turn, so that each slice's write buffer
+    // holds fixed and free entries behind one another and each tail window moves entries
+    // while enqueues write it.
     start_up();
     apb_write(REG_CTRL, 1);
     wait_cycles(16);
@@ -2421,19 +2424,28 @@
     host.write_latency = 40;
     host.write_jitter = 50;
     set_backlog('{});
-    enq_slice = 5;
-    deq_slice = 5;
-    enq_mode = ENQ_RANDOM;
-    wait_cycles(400);
-    deq_mode = DEQ_PICK;
-    wait_cycles(500);
-    run_window(4000);
-    print_figure("single_slice_random_worst_kcycle_enq", real'(worst_span(1000)));
-    if (worst_span(1000) < 1000) begin
-      report_error($sformatf("single_slice_random: %0d enqueues in the worst 1,000 cycles, expected one a cycle",
-                             worst_span(1000)));
+    for (int turn = 0; turn < NUM_SLICES; turn++) begin
+      int slice;
+      slice = (5 + turn) % NUM_SLICES;
+      enq_slice = slice;
+      deq_slice = slice;
+      enq_mode = ENQ_RANDOM;
+      wait_cycles(400);
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        pick_exclude[q] = 0;
+      end
+      deq_mode = DEQ_PICK;
+      wait_cycles(500);
+      run_window(turn == 0 ? 4000 : 1000);
+      if (turn == 0) begin
+        print_figure("single_slice_random_worst_kcycle_enq", real'(worst_span(1000)));
+      end
+      if (worst_span(1000) < 1000) begin
+        report_error($sformatf("single_slice_random: slice %0d, %0d enqueues in the worst 1,000 cycles, expected one a cycle",
+                               slice, worst_span(1000)));
+      end
+      drain(6000);
     end
-    drain(6000);
     enq_slice = -1;
     deq_slice = -1;
     check_counters(1);
