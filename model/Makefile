@@ -21,7 +21,14 @@ PIPELINE_SWITCHES := FORWARD_S2_STATE_A:S1.used.a.stale.state.A \
                      FORWARD_S2_LAW_START:mark.decided.on.a.stale.state.B \
                      USE_LAW_PENDING:mark.decided.on.a.stale.state.B \
                      CLEAR_PENDING_AFTER_WRITE:mark.decided.on.a.stale.state.B \
-                     BUFFER_HIT_IN_S0:delivered.entry.is.not.the.oldest
+                     BUFFER_HIT_IN_S0:delivered.entry.has.no.data \
+                     FIX_CUT_BESIDE_PARTNER:drain.overwrote.a.live.entry.of.the.partner.slot \
+                     FIX_CUT_INTO_FREED_HEAD:drain.overwrote.a.live.entry.of.the.partner.slot \
+                     FIX_MOVED_ENTRY:drain.overwrote.a.live.entry.of.the.partner.slot \
+                     REFILL_FOLLOWS_PAIR_BITS:drain.overwrote.a.live.entry.of.the.partner.slot \
+                     WRITE_PAIR_BIT:SRAM.read.found.no.entry.of.its.slot \
+                     BYPASS_PAIR_WRITE:drain.overwrote.a.live.entry.of.the.partner.slot \
+                     FIX_BUFFERED_PARTNER:drain.overwrote.a.live.entry.of.the.partner.slot
 
 .PHONY: all reference models message pipeline counterexamples rumur-present
 
