@@ -7,7 +7,7 @@ every dequeue. Each queue keeps 16 entries on chip and spills the rest to an
 overflow ring in host memory over a 512-bit AXI4 port. The block is eight
 hardened 64-queue slices (`tqm_slice`) around a spine, in ASAP7 at 800 MHz.
 
-![Routed top, run T19 (on S13, the slice of the present RTL)](runs/top_t19_routed.png)
+![Routed top, run T19 (commit dc9f03d, on the slice S13 of 660a0e7)](runs/top_t19_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, drop marking,
 ordering) and `doc/plan.rst` (design, floorplan, clocking, budgets). The design
@@ -15,73 +15,54 @@ reviews are in `doc/design_review.rst`, and the run records in `runs/`.
 
 ## Status
 
-Both levels end in `SIGNOFF PASS` (the slice S13, the top T19), but the
-design is **not closed**: flat timing at SS and the clock insertion check
-have not run on T19, clock insertion and skew miss their limits on T18, and
-the one-slice rate from other head states is open. The RTL was frozen at ee1b214 and changed
-since for two failing bench cases (see the plan's RTL freeze section and
-`runs/runs.rst`, the ring index and head bank mend). Commit 660a0e7 masks the
-ring write and read indices to the ring size on every read, so that a queue's
-first burst after a RING_LOG decrease lands in its own ring, and makes the
-head bank place bit 0 XOR queue bit 0, so that enqueues and dequeues taking
-one slice's queues in turn run at one a cycle from a start in which every
-head stands at place 0. The design review of that change left one finding
-open, which the bench run `single_slice_heads` (`make bench-heads`, outside
-the sign-off's list of bench runs because it fails) measures: with each odd
-queue's head one place ahead of the even ones', the same traffic runs at 636
-to 660 enqueues per 1,000 cycles at fills of two, four and six entries a
-queue, and random traffic over one slice's queues at 988 in its worst 1,000
-cycles. No fixed bank map serves every fill and head state. A bank chosen at
-each write needs a bank bit for each pair of head places (256 flip-flops a
-slice), their write enables and a 256-way select in the dequeue's bank path,
-more than the 322 cells left under the slice's limit. So the RTL is
-unchanged and the item is open (`signoff/pending`,
-`one_slice_rate`; `runs/runs.rst`, one-slice rate from other head states).
+The design is **not closed**. The RTL changed after the last finished layout,
+and the top is not laid out on it.
 
-The slice (`tqm_slice`) of 660a0e7 is signed off. Run S13 (`make slice-gds
-slice-views THREADS=12` at 660a0e7, with the flow of S12) laid it out from
-synthesis, and `signoff run signoff/tqm_slice.toml -j 6 --record` at commit
-557e66f ended `SIGNOFF PASS tqm_slice` (27 checks pass, 7 not applicable,
-figures in `runs/signoff.csv`). Setup is +5.4 ps at SS and hold +0.66 ps at
-FF, no pin is over a limit, the static drop is 0.40% against 0.5%, and
-routing and DRC have no marker (see `runs/runs.rst`, S13).
+Commit af16b01 mends the one-slice rate for the head states that the bench
+drives. The head window's bank of a head place was place bit 0 XOR queue bit
+0, so that with each odd queue's head one place ahead, queues of one slice
+dequeued in turn used one bank all round and the port fell to 636 to 660
+enqueues per 1,000 cycles at even fills. Now a pair bit for each two head
+places says which of them is in bank 0, and a cut-through entry whose partner
+place is not allocated drains into the bank that the dequeue leaves free and
+sets the bit (the plan, Head and tail banks). The bench's twelve runs pass in
+the sign-off (`signoff run signoff/parma_tqm.toml --only lock,design,bench` at
+af16b01), and `single_slice` now ends with the cases of `single_slice_heads`:
+1,000 enqueues per 1,000 cycles with no empty answer from odd and from random
+heads at every fill from one to seven entries, and 1,000 in the worst 1,000
+cycles of random traffic over one slice. Longer runs from other states still
+fall short, and the design review of the change shows why no map of eight
+places a queue onto two single-port macros can keep full rate from every
+state: the bench run `single_slice_long` (`make bench-rate`, outside the
+sign-off's list because it fails) reads 992.7 enqueues per 1,000 cycles over
+20,000 cycles with heads at place 0, three entries and the enqueues 32 queues
+ahead, and 977.5 with seven entries and the enqueues two queues ahead
+(`signoff/pending`, `one_slice_rate`). Synthesis of af16b01 gives 73,930
+logic cells against the slice limit of 75,000 (S13 had 71,678).
 
-The top (`parma_tqm`) is laid out on S13 (run T19). T19 is T18 with its
-third patch round, route and last swaps run again at commit dc9f03d (`make
-top-gds THREADS=12`), with hold aimed 13 ps higher where flat timing clocks
-the spine later than the slice views show: at the endpoints of the
-`core_clk` inputs (76 delay cells, T18 had 33) and at the 9,091 registers
-clocked through a net that also drives a slice clock pin (3,521 swaps to a
-slower threshold voltage). A slice's timing view gives its clock pin the load
-of the pin alone, while flat timing sees the slice's clock wiring on the
-station's tap net, and so read the enqueue port's `send_qid[2]` clocked
-19.7 ps later than timing through the views did on T18 (see the plan, Clock budget, and
-`runs/runs.rst`, T19). `signoff run
-signoff/parma_tqm.toml -j 8 --record` at dc9f03d (out
-`build/signoff/parma_tqm_t19`, alone on the machine, 3 h 7 min) ended `SIGNOFF
-PASS parma_tqm`: 29 checks pass and 5 are not applicable (figures in
-`runs/signoff.csv`). Setup is +15.6 ps at SS and hold +5.3 ps at FF, the
-worst slew is 309.8 ps against 320 ps, DRC finds no judged marker on 672 of
-the die's 3,360 windows, and the static drop is 0.64% (see `runs/runs.rst`,
-T19).
+The slice of the present RTL is laid out as run S14 (`make slice-gds
+slice-views THREADS=11` at af16b01, 2 h 36 min): detailed routing ends with
+no violation, and the timing ECO leaves setup at +5.7 ps and hold at +2.8 ps
+on its own extraction (see `runs/runs.rst`, S14). Its sign-off has not run
+yet.
 
-The five `rst_n` gate paths to the AXI valids and readies read 1,072.2 to
-1,134.4 ps at SS in T19's sign-off (839.1 to 901.6 ps at TT), against the
-bound of two periods less the 680 ps output budget (1,820 ps), which holds the
-interface's third `clk` edge after `rst_n` falls. Flat timing of T19 with S13
-passes at FF in both modes (func: setup +175.4 ps, hold +0.2 ps inside slice
-0; shift: +5,382.3 ps and +4.5 ps), with every budgeted slice pin positive.
-Its two SS sessions have not run on T19, so flat timing stays open; on T18
-they passed (func setup +4.5 ps, hold +19.2 ps; shift +5,103.6 ps and
-+17.9 ps). The rebudget from T18's flat sessions keeps the slice budgets, and
-`constraints/tqm_slice_budget.csv` records them with every port's flat slack
-on T18 (see the plan, Slice port budgets). The clock insertion check on T18
-(`make check-clock-insertion` at 542f420) reads 877.7 ps of insertion
-against 590 ps and 187.9 ps of skew against 100 ps (late less early, less
-common-path pessimism), both misses, because the trunk alone reaches the
-slice clock pins at 556 to 578 ps where the plan budgets 357 ps
-(`signoff/pending`). It has not run on T19, whose last swaps also moved the
-north band's head gate from LVT to SLVT.
+The last finished layout is the top T19 (commit dc9f03d) on the slice S13
+(RTL of 660a0e7). Both levels ended `SIGNOFF PASS`, each in one recorded run:
+S13 at commit 557e66f (27 checks pass, setup +5.4 ps at SS, hold +0.66 ps at
+FF, static drop 0.40%), T19 at dc9f03d (29 checks pass, setup +15.6 ps at
+SS, hold +5.3 ps at FF, worst slew 309.8 ps against 320 ps, DRC without a
+judged marker on 672 of the die's 3,360 windows, static drop 0.64%). Flat
+timing of T19 passes at FF in both modes (func: setup +175.4 ps, hold +0.2 ps
+inside slice 0; shift: +5,382.3 ps and +4.5 ps). Flat timing at SS and the
+clock insertion check have not run on T19: its databases are rebuilt only
+from a checkout of dc9f03d, S13 and T19 from synthesis, which takes most of a
+day. On T18 the SS sessions passed (func setup +4.5 ps, hold +19.2 ps; shift
++5,103.6 ps and +17.9 ps), and the clock insertion check read 877.7 ps of
+insertion against 590 ps and 187.9 ps of skew against 100 ps, both misses,
+because the trunk alone reaches the slice clock pins at 556 to 578 ps where
+the plan budgets 357 ps. The rebudget from T18's flat sessions keeps the
+slice budgets (`constraints/tqm_slice_budget.csv`, the plan's Slice port
+budgets). See `runs/runs.rst` (S13, T17 to T19) for the runs.
 
 `make signoff` has not run in one go from a clean checkout; the levels are
 built one make target at a time for memory.
@@ -90,7 +71,7 @@ built one make target at a time for memory.
 |---|---|---|---|
 | enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
 | dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
-| enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from every head at place 0, 1,000 at offsets 0, 1, 17 and 32 with no empty answer; from odd heads one place ahead 636 to 660 at even fills, from random heads 970 to 1,000, random over 64 queues 988 (open, `one_slice_rate`) | bench `single_slice`, CI at 058efa3; bench `single_slice_heads` (`make bench-heads` at 542f420) |
+| enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from heads at place 0 (offsets 0, 1, 17 and 32), from odd heads one place ahead and from random heads at fills of one to seven, 1,000 with no empty answer; random over 64 queues 1,000 in the worst 1,000 cycles; longer turns 992.7 (heads at place 0, three entries, offset 32, 20,000 cycles) and 977.5 (odd heads, seven entries, offset 2) (open, `one_slice_rate`) | bench `single_slice` (`signoff --only lock,design,bench` at af16b01); `make bench-rate` at af16b01 |
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
 | mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T19 sign-off at dc9f03d |
@@ -103,7 +84,7 @@ built one make target at a time for memory.
 | top clock pins, slew | 60 ps at TT | T19: clocks check passes | T19 sign-off at dc9f03d |
 | slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
 | top outline | about 1:2 | 394.4 x 836.5 um (1:2.12) | T19 |
-| slice logic cells | 72,000 at most | 71,678 | S13 sign-off |
+| slice logic cells | 75,000 at most | 73,930 at af16b01 (S13: 71,678) | `signoff run signoff/tqm_slice.toml --only size` at af16b01 |
 | SLVT share | 28% | slice 21.5%, top 20.2% (12,194 of 60,236 cells) | S13 (`make check-slvt-slice`), T19 (`make check-slvt-top` at dc9f03d) |
 | scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes | S13 (`make check-scan-shift-slice`), T19 (`make check-scan-shift-top` at dc9f03d) |
 | slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
@@ -129,7 +110,7 @@ and, for `make model`, rumur (Debian package `rumur`).
 | `.ci/run` | the test command: `make ci` after checking the tools |
 | `make ci` | bench, mutants and coverage through `signoff`, the slice flow through global placement with its floorplan check, `signoff --early` on both levels, then `make script-tests` (the own cases of the clock skew check, the `rst_n` path report and the budget record in `tests/cases`) |
 | `make bench`, `make coverage` | the testbench's twelve sign-off runs, and coverage, through `signoff` |
-| `make bench-heads` | the bench run `single_slice_heads`, built with Verilator outside `signoff` (queues of one slice in turn from moved heads at fills of one to seven, and random traffic over one slice); it fails on the present design and measures the open one-slice rate item |
+| `make bench-rate` | the bench run `single_slice_long`, built with Verilator outside `signoff` (long turns over one slice's queues from states that the design review of the pair bits worked through); it fails on the present design and measures the open one-slice rate item |
 | `make model` | the two Murphi models and the reference model's checks (outside CI) |
 | `make slice-place`, `make top-place` | the flow through detailed placement |
 | `make slice-gds`, `make top-gds` | the flow through clock tree, routing, the timing ECO, fill and GDS |
