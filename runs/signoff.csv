@@ -41,15 +41,15 @@ tqm_slice,bench_deq_per_kcycle,1000
 tqm_slice,bench_enq_per_kcycle,1000
 tqm_slice,bench_window_end_ns,5754.4
 tqm_slice,bench_window_start_ns,2001.9
-tqm_slice,cell_area_um2,10699.1
-tqm_slice,core_area_um2,28285.3
-tqm_slice,die_area_um2,29022.4
+tqm_slice,cell_area_um2,11148.7
+tqm_slice,core_area_um2,28862.6
+tqm_slice,die_area_um2,29606.1
 tqm_slice,excepted_endpoints,0
 tqm_slice,exceptions,4
-tqm_slice,hold_slack_ns,0.000663
+tqm_slice,hold_slack_ns,0.002847
 tqm_slice,period_ns,1.25
-tqm_slice,power_mw,68.2607
-tqm_slice,setup_slack_ns,0.005404
-tqm_slice,synth_cells,76516
-tqm_slice,timed_endpoints,47296
-tqm_slice,wire_length_um,766656
+tqm_slice,power_mw,68.7585
+tqm_slice,setup_slack_ns,0.005749
+tqm_slice,synth_cells,79142
+tqm_slice,timed_endpoints,48420
+tqm_slice,wire_length_um,856168

@@ -40,11 +40,15 @@ ahead, and 977.5 with seven entries and the enqueues two queues ahead
 (`signoff/pending`, `one_slice_rate`). Synthesis of af16b01 gives 73,930
 logic cells against the slice limit of 75,000 (S13 had 71,678).
 
-The slice of the present RTL is laid out as run S14 (`make slice-gds
-slice-views THREADS=11` at af16b01, 2 h 36 min): detailed routing ends with
-no violation, and the timing ECO leaves setup at +5.7 ps and hold at +2.8 ps
-on its own extraction (see `runs/runs.rst`, S14). Its sign-off has not run
-yet.
+The slice of the present RTL is signed off. Run S14 (`make slice-gds
+slice-views THREADS=11` at af16b01, 2 h 36 min) laid it out from synthesis,
+and `signoff run signoff/tqm_slice.toml -j 6 --record` at ed0a1dd (out
+`build/signoff/tqm_slice_s14`, 1 h 1 min) ended `SIGNOFF PASS tqm_slice` (27
+checks pass, 7 not applicable, figures in `runs/signoff.csv`). Setup is +5.7
+ps at SS and hold +2.8 ps at FF, no pin is over a limit, the static drop is
+0.40% against 0.5%, and routing and DRC have no marker (see `runs/runs.rst`,
+S14). The slice grew with its cells to 153.36 x 193.05 um (S13: 149.5 x
+193.05 um), so the top's floorplan has to take a slice 3.9 um wider.
 
 The last finished layout is the top T19 (commit dc9f03d) on the slice S13
 (RTL of 660a0e7). Both levels ended `SIGNOFF PASS`, each in one recorded run:
@@ -75,23 +79,23 @@ built one make target at a time for memory.
 | refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
 | dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
 | mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T19 sign-off at dc9f03d |
-| mutants caught, slice draw | 85% / 70% | 93% / 95%, survivors 0, 2 and 92 | S13 sign-off at 557e66f |
-| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.1% | CI at 557e66f; S13 sign-off |
-| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.4 ps at SS) | S13 sign-off |
-| slice hold, routed | 0 | met (+0.66 ps at FF) | S13 sign-off |
+| mutants caught, slice draw | 85% / 70% | 90% / 90%, survivors 0, 2, 3, 92 and 106 (3 and 106 in the pair-bit drain select, see `runs/runs.rst`, S14) | S14 sign-off at ed0a1dd |
+| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.3% | `make coverage` at 0f090ea; S14 sign-off |
+| slice setup, routed, SS / TT / FF | 0 | met at all three (+5.7 ps at SS) | S14 sign-off |
+| slice hold, routed | 0 | met (+2.8 ps at FF) | S14 sign-off |
 | top setup and hold, routed | 0 | T19: met at SS, TT and FF in both modes, setup +15.6 ps at SS, hold +5.3 ps at FF | T19 sign-off at dc9f03d |
 | top routing and DRC | 0 | T19: routing and LVS pass, DRC no judged marker on 672 of 3,360 windows | T19 sign-off at dc9f03d |
 | top clock pins, slew | 60 ps at TT | T19: clocks check passes | T19 sign-off at dc9f03d |
-| slice outline, utilization | 53% at start | 149.5 x 193.05 um, 61% placed | S13 |
+| slice outline, utilization | 53% at start | 153.36 x 193.05 um, 61.8% placed | S14 |
 | top outline | about 1:2 | 394.4 x 836.5 um (1:2.12) | T19 |
 | slice logic cells | 75,000 at most | 73,930 at af16b01 (S13: 71,678) | `signoff run signoff/tqm_slice.toml --only size` at af16b01 |
-| SLVT share | 28% | slice 21.5%, top 20.2% (12,194 of 60,236 cells) | S13 (`make check-slvt-slice`), T19 (`make check-slvt-top` at dc9f03d) |
-| scan chains | 500 flip-flops | slice 26 chains (at most 427), top 20 (at most 479), shift passes | S13 (`make check-scan-shift-slice`), T19 (`make check-scan-shift-top` at dc9f03d) |
-| slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 31.0 ps) | S13 sign-off |
+| SLVT share | 28% | slice 21.4% (19,879 of 92,835 cells), top 20.2% (12,194 of 60,236 cells) | S14 (`make check-slvt-slice` at ed0a1dd), T19 (`make check-slvt-top` at dc9f03d) |
+| scan chains | 500 flip-flops | slice 26 chains (at most 438), top 20 (at most 479), shift passes | S14 (`make check-scan-shift-slice` at ed0a1dd), T19 (`make check-scan-shift-top` at dc9f03d) |
+| slice clock | plan 210 ps, 50 ps skew | clocks check passes (skew 41.6 ps) | S14 sign-off |
 | clock insertion and skew through both levels | 590 ps, 100 ps | T18 with S13: insertion 877.7 ps, skew 187.9 ps (one register's late arrival less another's early, less CRPR), both fail; the trunk alone reaches the slice clock pins at 556 to 578 ps against 357 ps budgeted | `make check-clock-insertion` at 542f420 |
 | flat setup and hold | 0 | T19 with S13: func FF setup +175.4 ps, hold +0.2 ps; shift FF +5,382.3 / +4.5 ps; SS sessions not run on T19 (open; on T18 func SS +4.5 / +19.2 ps, shift SS +5,103.6 / +17.9 ps); every budgeted slice pin positive | flat sessions at dc9f03d (FF); `make check-flat-timing` at 0609c3c (T18, SS) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S13), top 0.64% on VDD, 0.45% on VSS (T19) | S13 sign-off; T19 sign-off at dc9f03d |
-| slice power, workload | | 68.3 mW | S13 sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.40% (S14), top 0.64% on VDD, 0.45% on VSS (T19 on S13) | S14 sign-off; T19 sign-off at dc9f03d |
+| slice power, workload | | 68.8 mW (S13: 68.3 mW) | S14 sign-off |
 | top power, workload, TT | | 554.9 mW (each slice counted at the 68.3 mW of its own run) | T19 sign-off at dc9f03d |
 
 Open items, each with its figure, are listed in `signoff/pending`.
