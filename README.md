@@ -73,14 +73,14 @@ built one make target at a time for memory.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
-| dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at 557e66f |
+| enqueues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at ed0a1dd |
+| dequeues per 1,000 cycles, workload | 1,000 | 1,000 | bench `workload`, CI at ed0a1dd |
 | enqueues per 1,000 cycles, one slice | (1,000) | random with four busy queues 1,000 in the worst 1,000 cycles; queues in turn from heads at place 0 (offsets 0, 1, 17 and 32), from odd heads one place ahead and from random heads at fills of one to seven, 1,000 with no empty answer; random over 64 queues 1,000 in the worst 1,000 cycles; longer turns 992.7 (heads at place 0, three entries, offset 32, 20,000 cycles) and 977.5 (odd heads, seven entries, offset 2) (open, `one_slice_rate`) | bench `single_slice` (`signoff --only lock,design,bench` at af16b01); `make bench-rate` at af16b01 |
-| refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at 557e66f |
-| dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at 557e66f |
-| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 19 of 20 (survivors 19, 27 and 90, see `runs/runs.rst`, mutants) | CI at 557e66f; T19 sign-off at dc9f03d |
+| refill entries per 1,000 cycles | 40 x 16 = 640 | 640 | bench `refill`, CI at ed0a1dd |
+| dequeue latency without contention | 10 cycles | 7 | bench `latency`, CI at ed0a1dd |
+| mutants caught, top draw, all / control | 85% / 70% | 28 of 30 / 18 of 20 (survivors 19, 27, 101 and 107; 101 and 107 in the pair-bit drain select, see `runs/runs.rst`, S14) | CI at ed0a1dd |
 | mutants caught, slice draw | 85% / 70% | 90% / 90%, survivors 0, 2, 3, 92 and 106 (3 and 106 in the pair-bit drain select, see `runs/runs.rst`, S14) | S14 sign-off at ed0a1dd |
-| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.3% | `make coverage` at 0f090ea; S14 sign-off |
+| line and branch coverage | 90% / 90% | top 100% / 99.2%, slice 99.6% / 98.3% | CI at ed0a1dd; S14 sign-off |
 | slice setup, routed, SS / TT / FF | 0 | met at all three (+5.7 ps at SS) | S14 sign-off |
 | slice hold, routed | 0 | met (+2.8 ps at FF) | S14 sign-off |
 | top setup and hold, routed | 0 | T19: met at SS, TT and FF in both modes, setup +15.6 ps at SS, hold +5.3 ps at FF | T19 sign-off at dc9f03d |
